@@ -597,12 +597,25 @@ repeaters for the south band and the tap cells of the top.
 West end
 --------
 
-The record bank stands in two columns of fakeram_256x64 (16.72 x 42.0 um each), two SRAMs in the west
-column at its south end and three in the east column. The pins of the macro lie along one long side,
-so the west column is mirrored (MY) and both pin edges face a logic column of about 16.2 um between
-them. Each column has a 1.08 um keep-out on its pin side. With the 8.1 um channel to lane 0 the west
-end is 16.72 + 1.08 + 16.24 + 1.08 + 16.72 + 8.1 = 59.94 um wide and covers 59.94 x 162.75 = 9,755 um2.
-The west edge north of the two-SRAM column is left free for the west edge pins.
+The record bank stands in two columns of fakeram_256x64 (16.72 x 42.0 um each), three SRAMs in the
+west column and two in the east column at its south end. The pins of the macro lie along one long
+side, so the west column is mirrored (MY) and both pin edges face a logic column of about 16.2 um
+between them. Each column has a 1.08 um keep-out on its pin side. With the 8.1 um channel to lane 0
+the west end is 16.72 + 1.08 + 16.24 + 1.08 + 16.72 + 8.1 = 59.94 um wide and covers 59.94 x 162.75 =
+9,755 um2. The west edge pins are spread along the whole west edge and reach the logic over the
+west column on M5 and above.
+
+SRAM pin access
+---------------
+
+The pins of both SRAM types are 24 nm M4 stubs at a pitch of 0.288 um along one edge. The router
+reaches a stub only when it lies on an M4 track (y = 0.012 + 0.048 k um) and an M5 track (x = 0.012 +
+0.048 k um), and when no M5 supply strap stands over the stubs or next to them. The floorplan script
+therefore moves each SRAM by less than half a strap pitch (2.7 um) so that its pin edge lies in the
+middle of the 2.39 um gap between two pairs of M5 straps, with its stubs on both track grids: the
+west bank column stands at x = 2.312 um, the east one at 35.232 um, and the stack SRAMs at y =
+139.824 um. A check after the power grid (``flow/scripts/check_sram_access.tcl``) stops the flow when
+a stub is off a track or an M5 supply shape lies within 0.5 um of it.
 
 Die
 ---

@@ -18,6 +18,7 @@ proc snap { value origin step } {
 
 proc put { inst x y orient } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus LOCKED
@@ -100,13 +101,66 @@ utl::info FLW 705 [format "lanes %.3f x %.3f at pitch %.3f, channel %.3f, west e
   [expr {$die_width - $east_edge}]]
 utl::info FLW 706 [format "south band %.3f, north band %.3f" $lane_bottom [expr {$die_height - $lane_top}]]
 
-# stack SRAMs, flush with the north core edge at the east end of their lane's column
-# with the pins facing the scheduler to their west
+# SRAM pin access
+# an SRAM's pins are 24 nm M4 stubs along one edge. The router reaches a stub only when it is
+# centred on an M4 track (y) and on an M5 track (x), and no M5 supply strap stands over or next to
+# the stubs: on the first routed top, the SRAMs placed on the site grid alone had 3,900 of 4,200
+# routing violations at their pin edges (runs/top-routing.rst). Each SRAM is therefore moved by less
+# than half a strap pitch so that its pin edge lies in the middle of the gap between two pairs of
+# M5 straps of the grid (hse_pdn.tcl: VSS at 1.32 um + 2.7 um k, VDD 0.192 um east of it, both
+# 0.12 um wide, so the gap runs from 1.632 to 4.02 um), with its stubs on the tracks.
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
+set strap_pitch 2.7
+set strap_gap_middle 2.826
+
+# centre of the first M4 signal pin of a placed SRAM, in um
+proc pin_centre { inst } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] == "M4" } {
+          set bbox [$iterm getBBox]
+          return [list [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}] \
+            [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]]
+        }
+      }
+    }
+  }
+  utl::error FLW 709 "no M4 signal pin on [$inst getName]"
+}
+
+# place an SRAM near (x, y), its pin edge in a strap gap and its stubs on the tracks; way_x and
+# way_y (-1, 0 or 1) say which way it may move, so that it stays inside the core
+proc put_sram { inst x y orient way_x way_y } {
+  global m4_track_offset m4_track_pitch m5_track_offset m5_track_pitch strap_pitch strap_gap_middle
+  put $inst $x $y $orient
+  lassign [pin_centre $inst] pin_x pin_y
+  set gaps [expr {($pin_x - $strap_gap_middle) / $strap_pitch}]
+  set gap [expr {$way_x > 0 ? ceil($gaps) : ($way_x < 0 ? floor($gaps) : round($gaps))}]
+  set target_x [expr {$strap_gap_middle + $gap * $strap_pitch}]
+  set target_x [snap $target_x $m5_track_offset $m5_track_pitch]
+  set tracks [expr {($pin_y - $m4_track_offset) / $m4_track_pitch}]
+  set track [expr {$way_y > 0 ? ceil($tracks) : ($way_y < 0 ? floor($tracks) : round($tracks))}]
+  set target_y [expr {$m4_track_offset + $track * $m4_track_pitch}]
+  put $inst [expr {$x + $target_x - $pin_x}] [expr {$y + $target_y - $pin_y}] $orient
+  lassign [pin_centre $inst] pin_x pin_y
+  utl::info FLW 710 [format "%s at %.3f %.3f %s, pins at x %.3f" [$inst getName] \
+    [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] yMin] / 1000.0}] $orient $pin_x]
+}
+
+# stack SRAMs, against the north core edge at the east end of their lane's column with the pins
+# facing the scheduler to their west
 foreach sram $stack_srams lane $lanes {
-  set x [snap [expr {[[$lane getBBox] xMin] / double($dbu) + $lane_width - [width_of $sram]}] \
-    $core_left $site_width]
-  set y [expr {$core_bottom + floor(($core_top - $core_bottom - [height_of $sram]) / $row_height) * $row_height}]
-  put $sram $x $y R0
+  set x [expr {[[$lane getBBox] xMin] / double($dbu) + $lane_width - [width_of $sram]}]
+  set y [expr {$core_top - [height_of $sram]}]
+  put_sram $sram $x $y R0 0 -1
 }
 
 # record bank
@@ -117,9 +171,9 @@ set east_column [snap [expr {$lane_left - 8.0 - $bank_width}] $core_left $site_w
 for { set part 0 } { $part < 5 } { incr part } {
   set sram [lindex $bank_srams $part]
   if { $part < 3 } {
-    put $sram $core_left [expr {$lane_bottom + $part * $bank_height}] MY
+    put_sram $sram $core_left [expr {$lane_bottom + $part * $bank_height}] MY 1 1
   } else {
-    put $sram $east_column [expr {$lane_bottom + ($part - 3) * $bank_height}] R0
+    put_sram $sram $east_column [expr {$lane_bottom + ($part - 3) * $bank_height}] R0 0 1
   }
 }
 
