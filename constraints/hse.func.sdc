@@ -18,6 +18,14 @@ set axi_gate_output [get_pins -of_objects $axi_gate -filter "direction == output
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $axi_gate_output
 set_clock_uncertainty -setup 50 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+# The flow (HSE_FLOW_SDC set) times both corners in one session, where OpenSTA gives the generated
+# axi_clk the slow corner's clock latency at the fast corner too: every path into axi_clk then shows
+# a hold miss of about 350 ps that neither corner has alone (runs/top-clock-tree.rst), and the
+# flow's hold repair would pad each such path with dozens of buffers. The flow therefore does not
+# repair hold into axi_clk; sign-off times these paths one corner at a time.
+if {[info exists ::env(HSE_FLOW_SDC)]} {
+  set_false_path -hold -to [get_clocks axi_clk]
+}
 
 # functional mode
 # scan_en is tied low in the chip outside scan test, which turns every scan flop to its d input.

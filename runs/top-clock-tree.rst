@@ -108,3 +108,63 @@ after the tree stopped when hold repair reached the resizer's buffer limit::
 The worst setup paths are the feeder's choice of a fetch (RTL change pending), and the worst hold paths
 run between free and gated flops of one tap, whose local trees differ by up to 250 ps. The flow goes on
 with what was repaired.
+
+Clock groups (second tree)
+==========================
+
+The tree of the first flow run was read again on the placement of the pipelined feeder, in scratch
+sessions (8 threads) that built the tree and hooked the SRAM and lane clock pins as the flow does,
+and then reported instead of repairing. Four causes stood behind the 9,997 hold buffers:
+
+- A column's local tree spanned its north band (scheduler, stack) and its south band (collector).
+  The tree builder put the middle buffers of such a tree halfway between, in the channel between two
+  lanes, which has no rows; legalization moved them to the south band, up to 130 um from their sinks.
+  ``clkbuf_1_1_0_clk_tap_2`` stood at (134.3, 7.0) um with all its twelve sinks at y = 133 to 150 um,
+  and the leaf buffer under it took 176 ps at the fast corner. The free flops of one column spread
+  from 540 to 713 ps at SS.
+- Clock gates were leaves of the local tree, so their flops came a gate and a gated tree after the
+  free flops: by 40 to 90 ps in the north band and more in the south band.
+- Each SRAM clock pin (25 fF) was hung straight on a leaf net, which slowed every flop on that leaf.
+- Both corners are loaded in one session of the flow, and OpenSTA then gives the generated axi_clk
+  the slow corner's clock latency at the fast corner too: hold into axi_clk read -363 ps
+  (``u_status/order_pending`` to ``u_regs/order_error``, capture clock path timed with SS delays in a
+  fast-corner check), a miss that neither corner has alone.
+
+The trunk script now gives each column's south band a tap of its own, fed over the lane from the
+column's branch; hangs each region's clock gates on a buffer of their own beside the tap (no tree
+above the gates); and gives each SRAM and each lane clk pin a buffer of its own next to the pin, on
+the region's branch. After the tree, ``flow/hse/post_cts.tcl`` puts delay buffers in front of each
+group's own root (tap, clock gate, lane or SRAM buffer) in three rounds until every group's mean
+arrival meets the latest group's (an SRAM aimed 30 ps early, a lane by its insertion delay). The
+flow's own SDC does not repair hold into axi_clk (sign-off times it one corner at a time).
+
+.. list-table:: scratch sessions on the same placement, before repair (SS for arrivals, both corners for hold)
+   :header-rows: 1
+
+   * - tree
+     - free flop means by region ps
+     - gated flops after free ps
+     - hold misses
+     - worst hold ps
+   * - first tree
+     - 520 to 627
+     - 0 to +100
+     - 5,625
+     - -257 (axi_clk), -158 (shift)
+   * - groups balanced, one tap a column
+     - 520 to 627, then to 627
+     - within 30
+     - 8,673
+     - -158 (shift, inside one group)
+   * - groups balanced, south taps
+     - 478 to 540, then to 641
+     - 136 of 206 groups within 10 ps, all within 30
+     - 7,022 (6,337 within 20 ps)
+     - -164 (213 endpoints), -64 (shift)
+
+The flow run (``make hse-final`` from commit eeea61c's placement, 8 threads) then wrote
+``reports/clock_groups.rpt``: 1,849 delay buffers, aim 640.8 ps, 136 groups within 10 ps of it, 52
+within 20 and 18 within 30, the lanes 12 to 21 ps over it. Timing repair after the tree found 9,809
+hold endpoints within the 10 ps margin, inserted 10,251 hold buffers and again reached the
+resizer's limit (RSZ-0060), now at a worst hold slack of -36 ps (was -231) and a worst setup slack of
+-190 ps (was -246).

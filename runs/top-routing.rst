@@ -79,3 +79,33 @@ where the five record bank SRAMs bring all their pins out on M4 along one edge a
 ports arrive, and most of the rest along the north band, over the stack SRAMs and the feeder bus.
 Where the 9,997 hold buffers of the tree stage stand was not read. No routed top, GDS or sign-off run
 of the top exists from this session.
+
+Where the violations stood
+==========================
+
+The DRC report of the fifth iteration (``5_route_drc.rpt-5.rpt``, 4,278 violations), binned by
+position, put 3,900 of them on the pin edges of the SRAMs: 1,895 at x = 17.8 um, the pin edge of the
+three mirrored record SRAMs of the west column, and 176 to 341 at the west (pin) edge of each stack
+SRAM, while the two record SRAMs of the east column had 48 between them. Shapes of VDD and VSS took
+part in 911 of them.
+
+Both SRAM types bring their pins out as 24 nm M4 stubs, 0.288 um apart, along one edge, and the
+floorplan had put them on the 0.054 um site grid alone:
+
+- the stubs were off the M4 track grid (y = 0.012 + 0.048 k um) by 12 to 30 nm, and off the M5 track
+  grid, so that every access via overhung a stub;
+- the grid's M5 supply pairs (VSS at 1.32 + 2.7 k um, VDD 0.192 um east of it, each 0.12 um wide) run
+  over the SRAMs, and the VDD strap at 17.712 to 17.832 um lay right over the stubs of the west column,
+  while the stack SRAMs had a strap 0.2 to 0.26 um from theirs. The east record column, whose stubs
+  happened to lie 1.2 um from the nearest strap, routed almost clean.
+
+The floorplan script now moves each SRAM by less than half a strap pitch so that its pin edge lies
+in the middle of the gap between two strap pairs, with its stubs on both track grids, and
+``flow/scripts/check_sram_access.tcl`` stops the flow after the grid if a stub is off a track or
+within 0.5 um of an M5 supply shape. On the floorplan of this run the check failed as it should::
+
+   FAIL u_bank/g_macro\[0\].u_sram/u_ram/rd_out[0] at (17.788, 8.97) is off the M4 or M5 track grid
+   [ERROR FLW-0722] 13 SRAM pin access failures among 13 pins
+
+and on the new floorplan it passes (``SRAM pin access: 1786 pins on the M4 and M5 tracks and clear of
+M5 supply``).

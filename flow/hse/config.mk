@@ -73,7 +73,10 @@ export PRE_CTS_TCL = $(HSE_ROOT)/flow/hse/pre_cts.tcl
 export POST_CTS_TCL = $(HSE_ROOT)/flow/hse/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 20
+# after the tree some 6,300 of 7,000 hold misses are within 20 ps, mostly scan shift links between
+# flops of neighbouring leaf clusters; a margin of 20 ps took hold repair to the resizer's buffer
+# limit (RSZ-0060) on the first run, so the margin is 10 ps
+export HOLD_SLACK_MARGIN = 10
 # the top still misses by far more than repair can mend (the feeder's choice of a fetch across the
 # die, see runs/), so setup repair stops at the worst fifth of the failing endpoints
 export TNS_END_PERCENT = 20

@@ -29,6 +29,7 @@ for {set k 0} {$k < [llength $lanes]} {incr k} {
     lappend edges [expr {($right + [lindex $lanes [expr {$k + 1}] 0]) / 2}]
   }
 }
+set ::hse_region_edges $edges
 proc ::hse_region {x edges} {
   set region 0
   foreach edge $edges {
@@ -38,6 +39,13 @@ proc ::hse_region {x edges} {
     incr region
   }
   return $region
+}
+
+# a part is a region's north or south half: the south band's collectors and the north band's
+# columns lie 120 um apart, too far for one gated tree
+set ::hse_middle_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+proc ::hse_part {x y edges} {
+  return "[::hse_region $x $edges]_[expr {$y < $::hse_middle_y ? "south" : "north"}]"
 }
 
 set copies 0
@@ -57,11 +65,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      dict lappend by_region [::hse_region $x $edges] [list $x $y $iterm]
+      dict lappend by_region [::hse_part $x $y $edges] [list $x $y $iterm]
     }
   }
   lassign [$inst getLocation] gate_x gate_y
-  set home [::hse_region $gate_x $edges]
+  set home [::hse_part $gate_x $gate_y $edges]
   foreach region [dict keys $by_region] {
     if {$region == $home} {
       continue
@@ -73,13 +81,13 @@ foreach inst [$block getInsts] {
       incr sum_x [lindex $member 0]
       incr sum_y [lindex $member 1]
     }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region$region"]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
     $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $copy setPlacementStatus PLACED
     foreach pin {ENA SE CLK} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "[$gated getName]_region$region"]
+    set net [odb::dbNet_create $block "[$gated getName]_$region"]
     [$copy findITerm GCLK] connect $net
     foreach member $members {
       set iterm [lindex $member 2]
@@ -90,12 +98,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# sinks of the free clock by region
+# sinks of the free clock by region, the clock gates apart from the flops
 set sinks [dict create]
+set gates [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
     lassign [$iterm getAvgXY] found x y
-    dict lappend sinks [::hse_region $x $edges] [list $x $y $iterm]
+    set region [::hse_region $x $edges]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gates $region [list $x $y $iterm]
+    } elseif {$region > 0 && $y < $::hse_middle_y} {
+      dict lappend sinks ${region}_south [list $x $y $iterm]
+    } else {
+      dict lappend sinks $region [list $x $y $iterm]
+    }
   }
 }
 
@@ -103,8 +119,12 @@ foreach iterm [$clock_net getITerms] {
 # the lane takes the middle of the column, and at the centre of the west end's sinks
 set die [$block getDieArea]
 set north_y [expr {[$die yMax] - round(20 * $dbu)}]
+# A column's flops in the south band get a tap of their own there, fed from the column's branch
+# over the lane: one tree over both bands put its middle buffers in the channel, which has no rows,
+# and legalization then moved them up to 130 um away from their sinks.
 set taps {}
-foreach region [lsort -integer [dict keys $sinks]] {
+set south_taps {}
+foreach region [lsort -dictionary [dict keys $sinks]] {
   set members [dict get $sinks $region]
   set sum_x 0
   set sum_y 0
@@ -113,7 +133,7 @@ foreach region [lsort -integer [dict keys $sinks]] {
     incr sum_y [lindex $member 1]
   }
   set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$region == 0 ? $sum_y / [llength $members] : $north_y}]
+  set y [expr {$region == 0 || [string match *_south $region] ? $sum_y / [llength $members] : $north_y}]
   set tap [odb::dbInst_create $block $buffer_master "clk_tap_$region"]
   $tap setLocation $x $y
   $tap setPlacementStatus PLACED
@@ -124,7 +144,32 @@ foreach region [lsort -integer [dict keys $sinks]] {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend taps [list $x $y $tap $net]
+  if {[string match *_south $region]} {
+    lappend south_taps [list [string range $region 0 end-6] $tap $net]
+    continue
+  }
+  # the region's clock gates hang on a buffer of their own beside the tap, without a tree, so
+  # that a gate and its own tree do not come after the tap's whole local tree; post_cts.tcl puts
+  # a delay line in front of each gate up to the arrival of its region's free flops
+  set gate_tap ""
+  if {[dict exists $gates $region]} {
+    set gate_tap [odb::dbInst_create $block $buffer_master "clk_gtap_$region"]
+    $gate_tap setLocation $x $y
+    $gate_tap setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block "clk_gtap_$region"]
+    [$gate_tap findITerm Y] connect $gate_net
+    foreach member [dict get $gates $region] {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+  }
+  lappend taps [list $x $y $tap $net $region $gate_tap]
+}
+foreach region [dict keys $gates] {
+  if {![dict exists $sinks $region]} {
+    error "clock gates in region $region, which has no free flops and so no tap"
+  }
 }
 
 # a chain of buffers every 80 um from a net to a point, returning the last net
@@ -159,8 +204,10 @@ foreach tap $taps {
   lassign $tap x y
   set longest [expr {max($longest, abs($x - $middle_x) + abs($north_y - $y))}]
 }
+# the branch net that ends at each region's taps, for post_cts.tcl
+set ::hse_branches [dict create]
 foreach tap $taps {
-  lassign $tap x y buffer net
+  lassign $tap x y buffer net region gate_tap
   set slack [expr {$longest - abs($x - $middle_x) - abs($north_y - $y)}]
   set turn_x [expr {$x + ($x < $middle_x ? -1 : 1) * $slack / 2}]
   set name [$buffer getName]
@@ -168,6 +215,14 @@ foreach tap $taps {
   set branch [::hse_chain $branch $turn_x $north_y $x $north_y ${name}_back]
   set branch [::hse_chain $branch $x $north_y $x $y ${name}_down]
   [$buffer findITerm A] connect $branch
+  if {$gate_tap ne ""} {
+    [$gate_tap findITerm A] connect $branch
+  }
+  dict set ::hse_branches $region [list [$branch getName] [$buffer getName]]
+}
+foreach entry $south_taps {
+  lassign $entry region tap net
+  [$tap findITerm A] connect [$block findNet [lindex [dict get $::hse_branches $region] 0]]
 }
 
 # the tree builder makes the local tree under each tap and every gated clock, and is told to
@@ -175,6 +230,9 @@ foreach tap $taps {
 set tree_nets {}
 foreach tap $taps {
   lappend tree_nets [[lindex $tap 3] getName]
+}
+foreach entry $south_taps {
+  lappend tree_nets [[lindex $entry 2] getName]
 }
 set gate_index 0
 foreach inst [$block getInsts] {
@@ -190,7 +248,7 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
-foreach region [lsort -integer [dict keys $sinks]] {
+foreach region [lsort -dictionary [dict keys $sinks]] {
   puts "clock trunk: region $region has [llength [dict get $sinks $region]] sinks"
 }
 puts "clock trunk: $copies clock gate copies"
