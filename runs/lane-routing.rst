@@ -156,3 +156,33 @@ drives 58 loads and 42 fF. Two attempts did not remove it.
        kept.
 
 The next step is to find why the resizer leaves that net alone, or to size its driver directly.
+
+Slew ECO
+========
+
+``make lane-eco`` (``flow/scripts/lane_eco.tcl``, 8 threads) runs on the routed lane's
+``6_final.odb`` with the flow's SPEF. Three versions were run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - result
+   * - repair_design with 20% margin (3 buffers in 2 nets), detailed placement of the new cells with
+       every other cell locked, the wires of every net within 2 um of them taken out (695 nets), a pin
+       without access point (DRT-1231) freeing its net and routing again
+     - DRT-1231 on untouched pins in each round (``stage2_carry[15]/SI``, ``slot[1].b[4]/SE``,
+       ``u_carry_save/_1050_/A``); after three rounds the router stalled at 569 violations for 60
+       iterations. Withdrawn.
+   * - the drivers of the 16 nets whose slew on the routed parasitics exceeds 256 ps (80% of the limit)
+       each swapped for the next larger cell of its family and Vt until its net is under 256 ps
+       (``u_depth_plane/_07357_`` INVx1 to INVx2, 230 ps), no buffer; wires of 175 nets of the resized
+       cells and the cells touching them taken out
+     - one round of DRT-1231 on the same two untouched pins, whose nets were freed; then 1,125, 256,
+       1,376, 495, 461, 244 and 239 violations, 239 for the remaining 58 iterations
+
+The 239 left are the router's own spacing checks between clock nets (``stage_clk``, ``clknet_0_*``)
+and the M1 and M2 rails, mostly at clock gate outputs, on nets that the ECO did not touch; the
+flow's own detailed route of the same lane had ended at 0. Whether sign-off's DRC deck sees them is
+read from the lane's sign-off run. The flow's final report after the ECO gives 0 slew and 0
+capacitance violations and a worst setup slack of +6.8 ps (was +4.9 ps).
