@@ -35,8 +35,7 @@ lane-place:
 lane-final:
 	$(LANE_FLOW) finish
 
-# repair of the routed lane's last slew misses, then its final report and GDS again; not yet part
-# of make signoff, since its detailed route stops on a pin without access (DRT-1231)
+# repair of the routed lane's last slew misses by driver sizing, then its final report and GDS again
 lane-eco:
 	$(LANE_FLOW) vars
 	cd $(FLOW_HOME) && . $(LANE_BUILD)/objects/vars.sh && \
@@ -119,6 +118,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) lane-final
+	$(MAKE) lane-eco
 	$(MAKE) lane-views
 	$(MAKE) hse-final
 	$(MAKE) hse-views
