@@ -22,8 +22,9 @@ set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 # axi_clk the slow corner's clock latency at the fast corner too: every path into axi_clk then shows
 # a hold miss of about 350 ps that neither corner has alone (runs/top-clock-tree.rst), and the
 # flow's hold repair would pad each such path with dozens of buffers. The flow therefore does not
-# repair hold into axi_clk; sign-off times these paths one corner at a time.
-if {[info exists ::env(HSE_FLOW_SDC)]} {
+# repair hold into axi_clk; sign-off times these paths one corner at a time, and the timing views
+# (::hse_views, one corner a session) keep them.
+if {[info exists ::env(HSE_FLOW_SDC)] && ![info exists ::hse_views]} {
   set_false_path -hold -to [get_clocks axi_clk]
 }
 

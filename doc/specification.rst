@@ -527,10 +527,14 @@ clock gates. The ASAP7 scan flops have only a QN output. Each chain therefore in
 and the shift simulation accounts for that.
 
 A chain that passes from one clock branch to another gets a lock-up latch (DLLx1_ASAP7_75t_L,
-transparent while its clock is low) clocked by the launching branch. This applies where a chain goes
-from axi_clk flops to clk flops, from the west end to a column, and from a column into its lane. The
-latch delays the shifted bit to the falling edge of the launching clock, which gives half a shift
-period of hold margin against the insertion delay difference of the two branches.
+transparent while its clock is low) next to the first flop of the next segment (or the lane's scan
+input) and clocked by that flop's branch. This applies where a chain goes from axi_clk flops to clk
+flops, from the west end to a column, and from a column into its lane. The latch holds the shifted
+bit until the falling edge of the receiving clock, which gives half a shift period of hold margin
+against the insertion delay difference of the two branches. The long wire between two segments
+ends at the latch's D, which has a whole clock; a latch at the launching end would leave the wire
+only the half clock after the latch opens, and the functional mode, where the SI pins keep their
+timing checks, would miss there (-158 ps at global route of the top).
 
 The scan shift simulation (``make scan-shift-lane``, ``make scan-shift-top``) holds scan_en at 1 and
 shifts a pseudo-random sequence of twice the longest chain plus 64 bits through every chain at once,

@@ -29,6 +29,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(LANE_VIEWS)/hse_lane.lef
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(LANE_VIEWS)/hse_lane_slow.lib
@@ -43,6 +44,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                         $(LANE_VIEWS)/hse_lane_fast.lib
+# the typical view of the top, written for hand-off (make hse-views)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                           $(LANE_VIEWS)/hse_lane_typical.lib
 
 # floorplan
 export DIE_AREA = 0 0 651 162.75

@@ -215,6 +215,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the clock gate copies of hse_clock_trunk.tcl share their enable and scan enable nets with the
+# gate they were copied from, so those nets now cross the die unbuffered (1.08 ns of slew on the
+# first routed top): slew, capacitance and fanout are repaired before timing
+repair_design_helper
+estimate_parasitics -placement
+
 # hold repair can run out of buffers (RSZ-0060) while the skew inside a tap is still large; the
 # flow then goes on with what was repaired, and the misses stay in the reports
 if {[catch {repair_timing_helper} message]} {
@@ -224,3 +230,7 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
+
+# a net and an instance of one name cannot stand in the Verilog netlist
+source $::env(HSE_SCRIPTS_DIR)/hse_unique_names.tcl
+::hse_unique_net_names

@@ -168,12 +168,16 @@ foreach sram $stack_srams lane $lanes {
 set bank_width [width_of [lindex $bank_srams 0]]
 set bank_height [height_of [lindex $bank_srams 0]]
 set east_column [snap [expr {$lane_left - 8.0 - $bank_width}] $core_left $site_width]
+# stacked SRAMs stand 0.192 um (four M4 tracks) apart: abutted, the wire to the lowest pin of the
+# upper SRAM broke M4 spacing to the obstruction of the lower one (three violations left by the
+# router at the bank, runs/top-routing.rst)
+set bank_pitch [expr {$bank_height + 0.192}]
 for { set part 0 } { $part < 5 } { incr part } {
   set sram [lindex $bank_srams $part]
   if { $part < 3 } {
-    put_sram $sram $core_left [expr {$lane_bottom + $part * $bank_height}] MY 1 1
+    put_sram $sram $core_left [expr {$lane_bottom + $part * $bank_pitch}] MY 1 1
   } else {
-    put_sram $sram $east_column [expr {$lane_bottom + ($part - 3) * $bank_height}] R0 0 1
+    put_sram $sram $east_column [expr {$lane_bottom + ($part - 3) * $bank_pitch}] R0 0 1
   }
 }
 

@@ -143,16 +143,20 @@ proc output_net {inst pin} {
   return $net
 }
 
-# a lock-up latch behind the last flop of a segment, transparent while the launching clock is low
-proc lockup {name flop} {
+# a lock-up latch in front of the first flop of a segment (or the lane's scan input), next to it
+# and on its clock, transparent while that clock is low: the long wire from the previous segment
+# then ends at the latch's D, which has a whole clock, and not at the flop's SI, which would have
+# only the half clock after the latch opens
+proc lockup {name source x y clock_net} {
   set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
   set latch [odb::dbInst_create [ord::get_db_block] $master $name]
-  lassign [$flop getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
-  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-  [$latch findITerm D] connect [output_net $flop QN]
-  return [output_net $latch Q]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $source
+  set net [odb::dbNet_create [ord::get_db_block] "${name}_q"]
+  [$latch findITerm Q] connect $net
+  return $net
 }
 
 set list_file [open $::env(REPORTS_DIR)/scan_chains.lst w]
@@ -205,8 +209,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set previous {}
   set segment_index 0
   foreach segment $segments {
+    set first 1
     foreach flop $segment {
       lassign $flop x y inst
+      if {$first && $segment_index > 0} {
+        set latch "scan_lockup_${chain}_[expr {$segment_index - 1}]"
+        set source [lockup $latch $source $x $y [[$inst findITerm CLK] getNet]]
+        puts $list_file "$chain latch $latch"
+      }
+      set first 0
       [$inst findITerm SI] connect $source
       set source [output_net $inst QN]
       if {[llength $previous]} {
@@ -216,11 +227,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
       puts $list_file "$chain $flop_count [$inst getName]"
       incr flop_count
     }
-    set source [lockup "scan_lockup_${chain}_$segment_index" $inst]
-    puts $list_file "$chain latch scan_lockup_${chain}_$segment_index"
     incr segment_index
     incr latches
   }
+  lassign [$lane_input getAvgXY] found lane_x lane_y
+  set latch "scan_lockup_${chain}_[expr {$segment_index - 1}]"
+  set source [lockup $latch $source $lane_x $lane_y [[$lane findITerm clk] getNet]]
+  puts $list_file "$chain latch $latch"
   $lane_input connect $source
   puts $list_file "$chain lane [$lane getName] chain $lane_chain"
 
