@@ -143,6 +143,39 @@ area of the level (macros and lanes left out).
      - 4,197 (iteration 8)
      - n/a
      - top-clock-tree.rst
+   * - lane, slew ECO by driver sizing
+     - hse_lane
+     - cadfa16
+     - GDS and sign-off (PASS)
+     - +5.5 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 4,906 (sign-off)
+     - lane-routing.rst, signoff.csv
+   * - top, SRAMs on the track grids, clock groups, pipelined feeder
+     - hse
+     - a56721f (placement eeea61c)
+     - GDS and sign-off (FAIL, 19 pass)
+     - -190 (sign-off)
+     - -10.2 (sign-off)
+     - -71 (sign-off, SS)
+     - 0
+     - 3
+     - 8,142 (sign-off)
+     - top-clock-tree.rst, top-routing.rst, signoff.csv
+   * - top, lock-up latches at the receiving end, relay outside the fences
+     - hse
+     - d504378's stitch with the fence change (withdrawn)
+     - global route
+     - -305
+     - -41.3
+     - -195 (tree)
+     - 0
+     - not routed
+     - n/a
+     - top-routing.rst
 
 Records:
 
@@ -153,7 +186,8 @@ Records:
 - verification.rst: the benches, coverage and the surviving mutants and the tests that answered them.
 - lane-routing.rst: the lane's clock tree, global route congestion and its fix, the routed lane and its
   rebuild after the first sign-off run.
-- top-clock-tree.rst: the top's clock tree, from the tree builder alone to the project's trunk.
-- top-routing.rst: the lanes moved onto the M5 track grid for pin access, the top's global route and
-  its detailed route, which did not converge.
+- top-clock-tree.rst: the top's clock tree, from the tree builder alone to the project's trunk and
+  the delay lines that bring its groups of sinks to one arrival.
+- top-routing.rst: the lanes moved onto the M5 track grid for pin access, the first detailed route,
+  which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

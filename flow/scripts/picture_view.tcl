@@ -1,6 +1,8 @@
-# placement view: cells and macros, no nets
+# placement view: cells and macros, no nets; with PICTURE_ROUTES set, the routed wires too
 gui::fit
-gui::set_display_controls "Nets/*" visible false
+if {![info exists ::env(PICTURE_ROUTES)]} {
+  gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image -resolution [expr {$width / $::env(PICTURE_PIXELS)}] $::env(PICTURE_PNG)

@@ -7,55 +7,63 @@ minimum depth to the pixel back end over eight stamp links. It is built for 1.1 
 0.63 V, 100 C on ASAP7: one top level, `hse`, with 13 SRAMs and the control, and eight copies of one
 hardened partition, `hse_lane`.
 
-![Top after its clock tree: lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_placed.png)
+![Routed top: lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
-**Status: not signed off.** The lane is routed to GDS and its sign-off run (SIGNOFF OPEN) passes
-every check but one: 231 pins on one net over the 320 ps slew limit (worst 447 ps). Its clock skew,
-48.7 ps, misses the project's 45 ps. The top is scanned, has its own clock trunk and routes globally with no
-overflow, but its detailed routing did not converge (4,197 violations after nine iterations, on M4 and
-M5 at the west end and along the north band) and was stopped; it has no GDS and no sign-off run. Its
-setup (-246 ps after the tree) and hold (-231 ps) are far from met. The
-figures below come from the runs named beside them: the lane built from the sources of c407533 (its
-later source changes touch only assertions, which synthesis drops), the top's flow of 34ed036 on the
-RTL before the feeder change, and the throughput from dea9679.
+**Status: the lane is signed off (SIGNOFF PASS); the top is routed to GDS and not signed off.**
+The lane passes all 26 checks that apply to it, after a slew ECO that sizes the drivers of its 16
+slowest nets; its clock skew, 49.9 ps, misses the project's own 45 ps. The top is scanned, clocked
+by its own trunk and grouped delay lines, routed (3 router violations left, at two abutting SRAMs)
+and streamed to GDS, and its first sign-off run (SIGNOFF FAIL) passes 19 checks, among them DRC,
+LVS, gate simulation of the synthesized and final netlists, mutants and coverage. A second run of
+the configuration checks passes structure, crossings, equivalence and rtl. Open at the top: setup
+(-190 ps) and hold (-71 ps at SS, -64 ps at FF), slew on the enables of the copied clock gates, port
+skew at the collectors, static drop (2.42% against 2.0%), four exceptions that match no path, the 3
+routing violations, and flat timing across both levels. The lane figures come from the lane built
+from the sources of c407533 with the ECO of cadfa16 (signed off at cdab973); the top figures from
+the flow of a56721f (placement of eeea61c), its routed database patched by the net renaming of
+d504378; the throughput from dea9679. Later flow changes (lock-up latches at the receiving segment,
+slew repair after the gate copies, SRAM spacing, net names in the flow) are not yet through a
+routed top.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, fully covered tiles | 35 clocks per tile or fewer | 34.55 (SLOTS = 2, with the pipelined feeder; 34.54 before it), 38.39 (SLOTS = 1) | bench workload run; runs/lane-synthesis-and-placement.rst |
+| throughput, fully covered tiles | 35 clocks per tile or fewer | 34.55 (SLOTS = 2), 38.39 (SLOTS = 1) | bench workload run; runs/lane-synthesis-and-placement.rst |
 | bench on RTL, both levels | every run passes | 11 top runs and 4 lane runs pass | `make ci-function` |
-| bench on the lane's netlists (gate simulation) | every run passes | 22 of 22 on the synthesized and final lane | lane sign-off run, runs/signoff.csv |
+| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels, runs/signoff.csv |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | `make ci-function` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, electrical fails (231 slew misses, pending) | `make signoff-hse_lane`, runs/lane-routing.rst, runs/signoff.csv |
-| lane setup and hold, every mode and corner | 0 or more | +4.9 ps, +8.5 ps | lane sign-off run |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make signoff-hse_lane` at cdab973, runs/lane-routing.rst |
+| lane setup and hold, every mode and corner | 0 or more | +5.5 ps, +7.5 ps | lane sign-off run |
+| lane slew | 320 ps | met after the ECO (was 231 pins over, worst 447 ps) | lane sign-off run (electrical), runs/lane-routing.rst |
 | lane static drop | 0.5% per rail | passes | lane sign-off run (ir) |
-| lane DRC, LVS, equivalence | clean | pass | lane sign-off run |
 | lane cells | 25,000 (estimate) | 32,476 at synthesis | runs/lane-synthesis-and-placement.rst |
-| lane utilization | 58% placed | 57.5% placed, 64.4% routed | `make check-floorplan-final`, runs/lane-routing.rst |
-| SLVT share | 32% or less | lane 18.0% | `make check-vt-mix` |
-| lane clock skew | 45 ps or less | 48.7 ps (miss), insertion 187 to 236 ps | `make check-clock-tree` |
+| lane utilization | 58% placed | 57.5% placed, 64.4% routed | `make check-floorplan-final` |
+| SLVT share | 32% or less | lane 18.0%, top 0.0% | `make check-vt-mix` |
+| lane clock skew | 45 ps or less | 49.9 ps (miss), insertion 187 to 237 ps | `make check-clock-tree` |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| scan shift, lane | every chain flushes | 2 chains of 1,882 pass on the final netlist | `make scan-shift-lane` |
+| scan shift | every chain flushes | lane 2 chains, top 16 chains (2,244 to 2,721 flops each) on the final netlists | `make scan-shift-lane`, `make scan-shift-top` |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
-| flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps (func and shift, slow and fast) | `make flat-timing FLAT_LEVEL=hse_lane` |
-| top setup after the clock tree, SS | 0 or more | -246 ps; worst path the feeder's fetch choice | runs/top-clock-tree.rst |
-| top hold after the clock tree, FF | 0 or more | -231 ps after 9,997 hold buffers | runs/top-clock-tree.rst |
-| lane taps against the top's mean arrival | within 30 ps | +4 to +15 ps (six lanes), +45 ps (two) | runs/top-clock-tree.rst |
-| top cells | 16,000 (estimate), 32,000 locked | about 41,000 at synthesis (40,566 before the relay and stall stage) | build report of `make hse-synth`; runs/top-placement.rst |
+| flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
+| flat timing, both levels | 0 or more | setup -199.4 ps, hold -112.2 ps (func, slow); shift hold -405.5 ps (miss) | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; structure, crossings, equivalence and rtl pass in a second run of those checks | `signoff run signoff/hse.toml`, runs/signoff.csv, runs/top-routing.rst |
+| top setup, SS | 0 or more | -190 ps (relay clock gate enable of the eastern columns), 391 endpoints | top sign-off run (slack) |
+| top hold | 0 or more | -71 ps at SS, -64 ps at FF (lane stamp_data into the collectors) | top sign-off run (slack) |
+| top slew | 320 ps | 243 pins over at SS, worst 1.081 ns (enables of copied clock gates) | top sign-off run (electrical) |
+| top port register skew | 45.45 ps | 62 to 70 ps (72 to 139 of 1,026 port registers) | top sign-off run (clocks) |
+| lane taps against the top's mean arrival | within 30 ps | -37 to -80 ps on the routed top | `make check-clock-tree` |
+| top static drop | 2.0% per rail | 2.42% VDD, 2.07% VSS (miss) | top sign-off run (ir) |
+| top DRC, LVS | clean | pass | top sign-off run |
+| top routing | no violations | 3 (M4 spacing at two abutting SRAMs) | top sign-off run (routing), runs/top-routing.rst |
+| top cells | 16,000 (estimate), 32,000 locked | 40,430 at synthesis | top sign-off run (size), runs/signoff.csv |
 | top global route overflow | none | 0 | runs/top-routing.rst |
-| top detailed route violations | none | 4,197 after 9 iterations, stopped | runs/top-routing.rst |
 | channels between lanes | 12 um or less | 7.686 um | `make check-floorplan-final` |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
-| static drop, top | 2.0% per rail | estimate 1.54% VDD, 1.32% VSS (placed, estimated power) | runs/top-placement.rst |
 
-Open, with their figures, in `signoff/pending`: the lane's slew misses and clock skew, every check of the top (it has no
-routed layout), and the project's own scripts on the top (scan shift of its 16 chains, flat
-timing, Vt mix, clock tree, final floorplan). The drop split between the levels (0.5% in the lane,
-2.0% at the top) is judged by the sign-off command's ir check at each level, against each level's
-locked limit, so the project has no script of its own for it. The feeder's fetch choice, the worst
-top path, is now pipelined in the RTL (choice in one clock, selection in the next, the bank read one
-clock later); it passes the benches, coverage and mutants of both levels, but the layouts above were
-built before it and it has not been through the flow.
+Open, with their figures, in `signoff/pending`: the top's electrical, slack, clocks, exceptions, ir
+and routing checks, flat timing across the levels and the clock skew and insertion of both levels.
+The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
+command's ir check at each level against each level's locked limit, so the project has no script of
+its own for it.
 
 ## Tools
 
@@ -69,8 +77,8 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 |---|---|
 | `bash .ci/run` (runs `make ci-model`, then `make ci-function` beside `make ci-flow`) | the test command: model tests and generated cases, bench, coverage and mutants of both levels, the lane to placement with its checks, the target check and its fault, early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and the top and every script of the project with its fault; a failed check does not stop the others |
-| `make lane-final`, `make lane-views` | the lane to GDS; its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
-| `make hse-final`, `make hse-views` | the top to GDS around the lane's views; its own views |
+| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
+| `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in build/handoff |
 | `make place` | both levels to placement, the top's placed timing and its drop estimate |
 | `make check-vt-mix`, `check-slices`, `check-clock-tree`, `check-floorplan-final`, each also as `-fault` | the project's checks of the final layouts |
