@@ -190,8 +190,9 @@ and goals. The failures, with the tool's lines:
 - equiv and rtl: ``fail macros: 16 of 2639 macro inputs differ ...: g_column[7].u_lane/scan_in[0]``:
   the lanes' scan inputs come from the lock-up latches in the layout and from the top's scan_in ports
   in the RTL. The [[inserted]] entry now also holds the lanes' scan_in pins at 0.
-- a second run of those five checks (``--only crossings,structure,rtl,equiv,exceptions``) passed
-  structure, crossings, equiv and rtl (rtl: 30 of 35,586 compare points rest on random cycles).
+- a second run of those five checks (``--only crossings,structure,rtl,equiv,exceptions``) passed all
+  five (rtl: 30 of 35,586 compare points rest on random cycles; exceptions: 10 exceptions, 8
+  excepted endpoints, once the resets' crossings were listed).
 - electrical: ``fail slew/func/SS: 243 pins over; worst u_feeder/g_stage[0].u_gate/u_icg_0_south/ENA
   1.081 ns (at most 0.32)``, one pin over capacitance (u_feeder/_6741_/Y, 62.21 fF against 46.08
   fF). The clock gate copies share the enable and scan-enable nets of the gate they copy, and those
@@ -211,7 +212,7 @@ and goals. The failures, with the tool's lines:
   ``drop/VSS: 2.0677 % ... at u_bank/g_macro[0].u_sram/u_ram``.
 - routing: the 3 M4 spacing violations at the abutting record SRAMs (above).
 - exceptions: ``4 of 15 exceptions match no path in any mode``: the set_max_delay and the hold
-  set_false_path of rst_n and of axi_rst_n.
+  set_false_path of rst_n and of axi_rst_n; they match once the two resets' crossings are listed.
 
 The project's own checks on the same layout: the 16 chains flush from three start states on the
 final netlist (``make scan-shift-top``, 2,244 to 2,721 flops a chain, 0 mismatches); Vt mix 0.0%

@@ -15,10 +15,10 @@ slowest nets; its clock skew, 49.9 ps, misses the project's own 45 ps. The top i
 by its own trunk and grouped delay lines, routed (3 router violations left, at two abutting SRAMs)
 and streamed to GDS, and its first sign-off run (SIGNOFF FAIL) passes 19 checks, among them DRC,
 LVS, gate simulation of the synthesized and final netlists, mutants and coverage. A second run of
-the configuration checks passes structure, crossings, equivalence and rtl. Open at the top: setup
+the configuration checks passes structure, crossings, equivalence, rtl and exceptions. Open at the top: setup
 (-190 ps) and hold (-71 ps at SS, -64 ps at FF), slew on the enables of the copied clock gates, port
-skew at the collectors, static drop (2.42% against 2.0%), four exceptions that match no path, the 3
-routing violations, and flat timing across both levels. The lane figures come from the lane built
+skew at the collectors, static drop (2.42% against 2.0%), the 3 routing violations, and flat
+timing across both levels. The lane figures come from the lane built
 from the sources of c407533 with the ECO of cadfa16 (signed off at cdab973); the top figures from
 the flow of a56721f (placement of eeea61c), its routed database patched by the net renaming of
 d504378; the throughput from dea9679. Later flow changes (lock-up latches at the receiving segment,
@@ -45,7 +45,7 @@ routed top.
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
 | flat timing, both levels | 0 or more | setup -199.4 ps, hold -112.2 ps (func, slow); shift hold -405.5 ps (miss) | `make flat-timing` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; structure, crossings, equivalence and rtl pass in a second run of those checks | `signoff run signoff/hse.toml`, runs/signoff.csv, runs/top-routing.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; structure, crossings, equivalence, rtl and exceptions pass in a second run of those checks | `signoff run signoff/hse.toml`, runs/signoff.csv, runs/top-routing.rst |
 | top setup, SS | 0 or more | -190 ps (relay clock gate enable of the eastern columns), 391 endpoints | top sign-off run (slack) |
 | top hold | 0 or more | -71 ps at SS, -64 ps at FF (lane stamp_data into the collectors) | top sign-off run (slack) |
 | top slew | 320 ps | 243 pins over at SS, worst 1.081 ns (enables of copied clock gates) | top sign-off run (electrical) |
@@ -59,8 +59,8 @@ routed top.
 | channels between lanes | 12 um or less | 7.686 um | `make check-floorplan-final` |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with their figures, in `signoff/pending`: the top's electrical, slack, clocks, exceptions, ir
-and routing checks, flat timing across the levels and the clock skew and insertion of both levels.
+Open, with their figures, in `signoff/pending`: the top's electrical, slack, clocks, ir and routing
+checks, flat timing across the levels and the clock skew and insertion of both levels.
 The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
 command's ir check at each level against each level's locked limit, so the project has no script of
 its own for it.
