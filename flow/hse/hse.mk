@@ -14,7 +14,7 @@ HSE_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
   $(HSE_ORFS_ARGS)
 
-.PHONY: hse-synth hse-floorplan hse-place hse-global-route hse-final hse-views hse-power-sources hse-detail-place hse-drop hse-placed-timing hse-clean
+.PHONY: hse-synth hse-floorplan hse-place hse-global-route hse-final hse-eco hse-views hse-power-sources hse-detail-place hse-drop hse-placed-timing hse-clean
 
 hse-synth:
 	$(HSE_ORFS) synth
@@ -57,6 +57,14 @@ hse-placed-timing:
 # clock tree, routing and the final layout
 hse-final:
 	$(HSE_ORFS) finish
+
+# slew and capacitance repair of the routed top, then its final report and GDS again
+hse-eco:
+	$(HSE_ORFS) vars
+	cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && \
+	  openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_eco.tcl \
+	  > $(HSE_BUILD)/logs/6_eco.log
+	$(HSE_ORFS) do-6_report do-gds
 
 # timing views and abstract of the routed top for chip integration, one corner a session
 hse_views = cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && CORNERS=$(1) \
