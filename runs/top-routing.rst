@@ -220,3 +220,23 @@ SLVT of 57,588 cells; channels 7.686 um; the clock check puts the top's flops fr
 and the lanes' registers 37 to 80 ps before the top's mean (against 30 ps); flat timing of both
 levels fails (func slow: setup -199.4 ps, hold -112.2 ps; func fast: setup -36.5 ps, hold -73.2
 ps; shift slow: hold -405.5 ps; shift fast: hold -323.4 ps).
+
+Third placement: the committed flow to global route
+===================================================
+
+``make hse-global-route HSE_BUILD=build/hse3`` from a clean synthesis with the flow of d504378
+(lock-up latches at the receiving segment, slew repair after the gate copies, bank SRAMs 0.192 um
+apart, net names made unique in the flow), 8 threads:
+
+- clock tree: 38 gate copies, 1,806 delay buffers (aim 640.0 ps); after the tree repair_design
+  found 6 slew violations (12 buffers); hold repair found 9,884 endpoints and stopped at 3,315 buffers
+  with ``RSZ-0064 Unable to repair all hold checks within margin``, not at the buffer limit; worst
+  setup -40.3 ps and hold -186.3 ps on estimated parasitics;
+- global route: overflow 0; setup -201 ps, TNS -10.9 ns, 309 endpoints. The relay gate, lock-up
+  and stamp_ready paths have left the worst list; the worst are now status paths across the die::
+
+     -201.1    3  g_column[*].u_collector -> u_status/collector_seen
+     -106.5    2  u_feeder -> u_feeder/read_slot
+      -98.7   30  u_status -> u_status/stamp_count
+      -88.4   19  u_intake -> u_intake/distance
+      -65.2   83  u_feeder -> g_column[*].u_sched/u_queue/g_entry[*].data
