@@ -402,17 +402,27 @@ arrival of its clock, and the SRAM clock pins hang on the register tree.
 
 The project's trunk script builds this before clock tree synthesis. The trunk is a chain of buffers
 every 80 um along the north band from the clk pin to the middle of the die. From there one branch runs
-to each of the nine taps (the west end and one per column), and every branch is as long as the longest
-one: a branch to a near tap first runs away from it along the band and folds back. Each column tap
-stands in the north band above the centre of its column's flops, and the west end tap at the centre of
-its flops. A clock gate whose flops stand in several regions gets a copy in each of them, so that every gated
-tree stays under one tap (the gate of axi_clk stays single, since the SDC makes the clock on its
-output). The tree builder then makes only the local tree under each tap and under each clock gate.
-The SRAM and lane clock pins are kept out of it: each SRAM joins the nearest leaf net of the local
-trees, and each lane's clk pin is fed from the trunk, branch or local tree buffer whose arrival, plus about 0.3 ps a
-micron of buffered wire, is nearest to the mean flop arrival less the lane insertion delay. The tree
-builder alone put the 131 clock gates on a tree of their own and padded both trees with delay
-buffers, which left the gated flops up to 600 ps from the free ones.
+to each of the nine regions (the west end and one per column), and every branch is as long as the
+longest one: a branch to a near region first runs away from it along the band and folds back. Each
+column's tap stands in the north band above the centre of its column's flops, and the west end's tap
+at the centre of its flops. A column's flops in the south band (its collector) get a tap of their own
+there, fed from the column's branch over the lane, because one tree over both bands put its middle
+buffers into the channel, which has no rows, and legalization moved them up to 130 um from their
+sinks. A clock gate whose flops stand in several regions or bands gets a copy in each of them (the
+gate of axi_clk stays single, since the SDC makes the clock on its output), and each region's clock
+gates hang on a buffer of their own beside its tap, without a tree, so that a gate and its gated
+tree do not come after the whole local tree. Each SRAM and each lane clk pin has a buffer of its own
+next to the pin, on its region's branch. The tree builder then makes only the local trees under the
+taps and under each clock gate.
+
+After the tree, the flow measures the mean arrival of every group of sinks: the free flops of each
+tap, the flops of each clock gate, each lane (its pin plus the insertion delay of its timing view)
+and each SRAM (its pin plus 30 ps, since the SRAM needs about 50 ps of hold at its inputs and its
+paths have room for setup). It puts delay buffers in front of each group's own root (tap, gate, lane
+or SRAM buffer) in three rounds until every group meets the latest group's arrival
+(``reports/clock_groups.rpt``). This is done on estimated parasitics; on the routed top of the first
+full pass the tree came 136 ps later than estimated and the lanes 37 to 80 ps early against the
+top's mean (runs/top-routing.rst), so the balance still has to be set on routed parasitics.
 
 Crossing between top and lane
 -----------------------------
@@ -619,7 +629,9 @@ therefore moves each SRAM by less than half a strap pitch (2.7 um) so that its p
 middle of the 2.39 um gap between two pairs of M5 straps, with its stubs on both track grids: the
 west bank column stands at x = 2.312 um, the east one at 35.232 um, and the stack SRAMs at y =
 139.824 um. A check after the power grid (``flow/scripts/check_sram_access.tcl``) stops the flow when
-a stub is off a track or an M5 supply shape lies within 0.5 um of it.
+a stub is off a track or an M5 supply shape lies within 0.5 um of it. SRAMs stacked in one column
+stand 0.192 um (four M4 tracks) apart, since the wire to the lowest pin of an abutting upper SRAM
+broke M4 spacing to the lower one's obstruction.
 
 Die
 ---

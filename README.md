@@ -79,7 +79,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and the top and every script of the project with its fault; a failed check does not stop the others |
 | `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
 | `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
-| `make hse-eco` | slew and capacitance repair of the routed top by buffering, then its final report and GDS; not yet part of `make signoff`, and not yet run to the end (its first run stopped twice on pins without access point, DRT-1231, and was still routing when these figures were taken) |
+| `make hse-eco` | slew and capacitance repair of the routed top by buffering, then its final report and GDS; not yet part of `make signoff`, and not yet run to the end (its first run stopped once on a pin without access point, DRT-1231, freed that net and was routing again when these figures were taken) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in build/handoff |
 | `make place` | both levels to placement, the top's placed timing and its drop estimate |
 | `make check-vt-mix`, `check-slices`, `check-clock-tree`, `check-floorplan-final`, each also as `-fault` | the project's checks of the final layouts |
