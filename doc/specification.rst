@@ -449,8 +449,13 @@ the port registers stay within 42.9 ps of their mean at SS, but the top's flops 
 than aimed at (714.0 ps against 629.9 ps) and the lanes' registers 38.5 to 81.5 ps before the top's
 mean, so the lanes' share of the balance still has to be set on routed parasitics. On the sixth run
 (same tree as the fifth) the lanes come 38.1 to 54.5 ps before the top's mean of 725.0 ps, and
-sign-off's extraction puts the south band's free flops of column 4 57.2 ps before the port
-registers' mean at SS, where the flow's own routed parasitics put them within 13 ps of it.
+the registers of column 4's collector under the south tap of column 4 come 57.2 ps before the mean
+of all registers at SS (668.2 ps against 725.4 ps), against 45.45 ps for registers on port paths:
+that tap's tree is two levels deep, with its leaf buffers 12 to 17 um from their registers. The
+flow's routed SPEF and sign-off's are the same file apart from the header; an earlier reading that
+put these registers near the mean on the flow's parasitics compared their late arrival (712 ps)
+with sign-off's latency midway between early and late. The routed ECO (next section) balances such
+leaves on the routed parasitics.
 
 Timing repair of the top
 ------------------------
@@ -475,9 +480,35 @@ from -61.3 ps (30 endpoints) to -6.4 ps (one endpoint, scan_out[15], whose path 
 and hold at FF from -28.2 ps (69 endpoints) to -19.9 ps (22 endpoints), in its own sessions; on the
 sixth it took setup from -37.7 ps (41 endpoints) to met, which sign-off confirms in every mode and
 corner. A hold miss that needs more delay than a threshold swap gives (rec_data[0] into the record
-input register, -11.0 ps at FF on the sixth run) needs a buffer and so a route; the routed ECO
-(``hse_eco.tcl``) that places such buffers lost a neighbouring pin's access in its detailed route
-(DRT-1231) and is not part of the flow.
+input register, -11.0 ps at FF on the sixth run) needs a buffer and so a route.
+
+The routed ECO (``hse_eco.tcl``, ``make hse-eco``) runs between the flow's final stage and the
+threshold ECO, on the routed parasitics and one corner a session. A survey at the fast corner notes
+each port register's clock latency and each endpoint's hold slack under 40 ps. The repair session at
+the slow corner then:
+
+* balances the port registers: each leaf net that has a port register earlier than the clock's
+  mean by more than 40.45 ps (45.45 ps less 5 ps) gets a BUFx2 between its driver and its registers,
+  LVT or RVT, whichever first brings the leaf's earliest register inside that bound, with its latest
+  held inside it after the mean at SS and, scaled by the ratio of the corners' means, at FF;
+* repairs slew and capacitance with scan_en free (``repair_design``, 15% margin);
+* puts delay buffers (BUFx2 RVT) in front of the data pin of each register endpoint under 5 ps of
+  hold slack at SS, or estimated under it at FF (the survey's slack plus the change at SS since the
+  start of the session, times the ratio of the corners' mean latencies), until it reaches 5 ps at
+  both, taking a buffer out again where it would leave less than 15 ps of setup slack at SS. A global
+  hold margin at SS cannot stand in for FF here: the collector registers behind ``stamp_ready[0]``
+  missed hold by up to 4 ps at FF with over 35 ps to spare at SS, since their clock comes late only
+  at FF;
+* repairs setup (``repair_timing``).
+
+Only the new and resized cells move, with two sites of padding. Their nets are routed again
+globally, and then every signal and clock net is routed again in detail on its global route, with
+the flow's own router settings and its antenna repair. A detailed route of the changed nets alone
+did not serve: on the sixth run it kept 719 violations (M2 spacing 591, M1 spacing 92) from its
+fourth iteration to its last, which it no longer tried to repair, since the new cells sit under
+wires of nets that it does not route again, and it had stopped once on a pin without access point
+(DRT-1231). If the route stops on such a pin, that net's wires are removed and the route runs
+again, up to four times in all.
 
 Crossing between top and lane
 -----------------------------

@@ -382,9 +382,12 @@ layout above): setup passes in every mode and corner. Open::
 
 The hold miss at ``rec_data[0]`` is the same path on both runs: the hold stage brings it to +8.7 ps
 at FF on global routing parasitics, and routing takes about 20 ps from it. The early port
-registers are the south band's free flops of column 4, under ``clkbuf_1_0__f_clk_tap_5_south``: the
-flow's own SPEF of the fifth run puts them at 712.0 ps at SS where sign-off's extraction puts them
-at 666.7 ps, so a balance made on the flow's parasitics, even routed, would not see the miss.
+registers are the south band's free flops of column 4, under ``clkbuf_1_0__f_clk_tap_5_south``.
+This record first read them at 712.0 ps on the flow's own SPEF against 666.7 ps on sign-off's
+extraction and concluded that the two extractions differ; that was wrong. 712.0 ps is their late
+arrival, 666.7 ps sign-off's latency midway between early and late, and the flow's routed SPEF and
+sign-off's are the same file apart from the header (compared on the sixth run). The seventh run
+balances them on the flow's parasitics.
 
 The project's own checks on this layout: the 16 chains flush from three start states (2,258 to
 2,729 flops a chain, 0 mismatches); Vt mix 0.0% SLVT of 60,566 cells; channels 7.686 um; the top's
@@ -393,3 +396,47 @@ Flat timing on the sixth run (``make flat-timing``): func slow setup -23.3 ps (`
 func mode, through the lane's own netlist, where sign-off's lane view passes it) and hold -36.5 ps
 (``rec_data[0]``), func fast hold -24.7 ps, shift hold -588.2 ps (slow) and -408.6 ps (fast) at
 ``scan_lockup_0_0``, the script's reading described above.
+
+Seventh run: routed ECO
+=======================
+
+``build/hse8``: the sixth run's routed and threshold-swapped top, through the routed ECO
+(``make hse-eco``, ``hse_eco.tcl``) and the threshold ECO again. The survey at FF (8 threads) reads
+the same figures as sign-off on the sixth run: 1,028 port registers of clk from 438.8 to 512.4 ps
+against a mean of 467.8 ps over all registers (skew 44.6 ps; sign-off 44.6 ps), hold -13.0 ps at
+rec_data[0] (sign-off -11.0 ps). At SS the port registers spread from 668.2 to 757.7 ps against a
+mean of 725.4 ps (57.2 ps; sign-off 57.2 ps), and hold is -9.1 ps (sign-off -7.2 ps). The session's
+figures are thus the sign-off's, a little worse on hold.
+
+Trials of the repair session before the routed run, stopped before placement (``ECO_DRY_RUN=1``):
+
+* a skew bound of 45.45 - 10 ps, with the latency read without bringing the timing up to date after
+  each inserted buffer, put three buffers on each of 40 leaf nets and moved those registers about
+  60 ps late; the hold pass then needed 507 buffers. The bound is now 45.45 - 5 ps and the timing is
+  brought up to date before each reading.
+* with those fixed, the two leaves of the south tap of column 4 get one BUFx2 LVT each, their
+  registers move from 668.2..680.0 ps to 691.4..694.9 ps, and the port registers spread 40.2 ps at
+  SS (estimated latest at FF 454.0 ps against a mean of 467.8 ps).
+* a global hold margin at SS taken from the fast corner's misses: the collector registers behind
+  ``stamp_ready[0]`` miss hold by up to 4 ps at FF and have over 35 ps at SS, so no margin at SS
+  reaches them. Delay buffers in front of each endpoint's data pin replaced it: 23 endpoints, 24
+  buffers (two for rec_data[0]: -9.1 ps at SS and -13.0 ps at FF, 48.6 ps added at SS).
+
+The repair, before routing::
+
+   slow  before  28 slew violations, setup 0.0 ps, hold -9.1 ps (1 endpoint)
+         skew    2 BUFx2 LVT on the leaves of clk_tap_5_south: port registers 668.2..757.7 -> 685.2..757.7 ps
+         repair_design (15% margin): 45 buffers, 22 cells resized, 59 nets
+         hold    24 BUFx2 RVT in front of 23 endpoints
+         after   0 slew violations, setup 0.0 ps, hold +6.4 ps; 93 new or resized cells
+
+A detailed route of the changed nets alone (wires of 108 nets removed, 8 threads) stopped in its
+second iteration with ``[ERROR DRT-1231] Pin g_column\[3\].u_sched/u_queue/g_entry\[2\].data\[2\]$_DFF_P_/SI
+does not have access point`` on a net the ECO had not touched; with that net's wires removed the
+second attempt ran 2,454 -> 3,173 -> 1,467 -> 1,421 -> 733 -> 719 violations and then stayed at 719
+(M2 spacing 591, M1 spacing 92, M2 shorts 9, M4 shorts 4, cut spacing 10, end-of-line 11) through
+its 64th iteration, each taking no time: the router no longer worked on them. Its marker file was
+not written, since the script gave its path inside braces; that is corrected. The new and moved
+cells sit under wires of nets that an incremental route does not route again, so the stage now
+routes every signal and clock net again in detail on its global route (``ECO_REROUTE=all``), with
+the flow's own router arguments and antenna repair.

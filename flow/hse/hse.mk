@@ -76,29 +76,36 @@ hse-grt-hold:
 hse-final: hse-grt-hold
 	$(HSE_ORFS) finish
 
-# slew, hold and setup repair of the routed top with the slow corner alone (hse_eco.tcl), then its
-# final report and GDS again; not in make signoff: on the fifth run its detailed route stopped on a
-# pin without access point (DRT-1231)
+# routed ECO of the top (hse_eco.tcl): a survey at the fast corner, then clock balance of the port
+# registers, slew, hold and setup repair and a detailed route of the whole top at the slow corner
+# (12 threads, since the route is most of the stage), then its final report and GDS again. Its checksum of 6_final.odb keeps it from running twice on one layout;
+# the threshold ECO after it notes its own result there too.
+hse_eco = cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && ECO_STEP=$(1) CORNERS=$(2) \
+  openroad -no_init -no_splash -threads $(3) -exit $(HSE_ROOT)/flow/scripts/hse_eco.tcl \
+  > $(HSE_BUILD)/logs/6_eco_$(1).log
 hse-eco:
-	$(HSE_ORFS) vars
-	cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && CORNERS=slow \
-	  openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_eco.tcl \
-	  > $(HSE_BUILD)/logs/6_eco.log
-	$(HSE_ORFS) do-6_report do-gds
-
+	if ! (cd $(HSE_BUILD)/results && md5sum --status -c 6_eco.md5 2>/dev/null); then \
+	  $(HSE_ORFS) vars && \
+	  ($(call hse_eco,survey,fast,8)) && ($(call hse_eco,repair,slow,12)) && \
+	  $(HSE_ORFS) do-6_report do-gds && \
+	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_eco.md5); \
+	fi
 # threshold-swap ECO of the routed top (hse_vt_eco.tcl), one corner a session, then its final
-# report and GDS again; its checksum of 6_final.odb keeps it from running twice on one layout
+# report and GDS again; its checksum of 6_final.odb keeps it from running twice on one layout, and
+# where it ran on the routed ECO's result, it notes its own result as the routed ECO's too
 hse_vt_eco = cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && VT_ECO_STEP=$(1) CORNERS=$(2) \
   openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_vt_eco.tcl \
   > $(HSE_BUILD)/logs/6_vt_eco_$(1).log
 
 hse-vt-eco:
 	if ! (cd $(HSE_BUILD)/results && md5sum --status -c 6_vt_eco.md5 2>/dev/null); then \
+	  routed_eco=$$(cd $(HSE_BUILD)/results && md5sum --status -c 6_eco.md5 2>/dev/null && echo yes); \
 	  $(HSE_ORFS) vars && \
 	  ($(call hse_vt_eco,hold_paths,fast)) && ($(call hse_vt_eco,swap,slow)) && \
 	  ($(call hse_vt_eco,check,fast)) && \
 	  $(HSE_ORFS) do-6_report do-gds && \
-	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_vt_eco.md5); \
+	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_vt_eco.md5 && \
+	   if [ "$$routed_eco" = yes ]; then cp 6_vt_eco.md5 6_eco.md5; fi); \
 	fi
 
 # timing views and abstract of the routed top for chip integration, one corner a session

@@ -1,5 +1,7 @@
 set skew_limit 45.0
 set balance_limit 30.0
+# the plan's bound for the top's port registers (Kimono-HSE architecture, clocks; design review R6)
+set port_limit 30.0
 set failures {}
 
 # slow corner libraries and the design
@@ -26,6 +28,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+# func mode holds scan_en at 0, which the SDC leaves free when read with the flow's variables; free,
+# it would make every register a port register
+if {[llength [get_ports -quiet scan_en]]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # the arrival of a rising clock midway between early and late, so that the derates cancel
 proc arrival {pin} {
@@ -112,6 +119,62 @@ if {![llength $lanes]} {
         lappend failures [format "%s arrives %+.1f ps from the top's mean, over %.0f ps" $name $offset $balance_limit]
       }
     }
+  }
+}
+
+# at the top: each register that a data port reaches or that reaches an output port, against the
+# mean of the top's registers
+if {[llength $lanes]} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend sources [get_full_name $pin]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_full_name $port] ni $sources} {
+      lappend inputs $port
+    }
+  }
+  set port_instances [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set port_instances [get_full_name [$pin instance]] 1
+    }
+  }
+  set port_count 0
+  set port_over 0
+  set port_worst 0.0
+  set port_worst_pin ""
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]
+        || ![dict exists $port_instances [get_full_name [$pin instance]]]
+        || [get_property [$pin instance] ref_name] eq "hse_lane"} {
+      continue
+    }
+    set time [arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    incr port_count
+    set offset [expr {$time - $mean}]
+    if {abs($offset) > $port_limit} {
+      incr port_over
+    }
+    if {abs($offset) > abs($port_worst)} {
+      set port_worst $offset
+      set port_worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "port registers     %d on clk, worst %+.1f ps from the mean at %s, %d over %.0f ps" \
+    $port_count $port_worst $port_worst_pin $port_over $port_limit]
+  if {$port_count == 0} {
+    lappend failures "no port register of clk found"
+  } elseif {$port_over} {
+    lappend failures [format "%d port registers of clk lie over %.0f ps from the mean, worst %+.1f ps at %s" \
+      $port_over $port_limit $port_worst $port_worst_pin]
   }
 }
 
