@@ -121,6 +121,7 @@ signoff-build:
 	$(MAKE) lane-eco
 	$(MAKE) lane-views
 	$(MAKE) hse-final
+	$(MAKE) hse-vt-eco
 	$(MAKE) hse-eco
 	$(MAKE) hse-vt-eco
 	$(MAKE) hse-views

@@ -482,8 +482,8 @@ sixth it took setup from -37.7 ps (41 endpoints) to met, which sign-off confirms
 corner. A hold miss that needs more delay than a threshold swap gives (rec_data[0] into the record
 input register, -11.0 ps at FF on the sixth run) needs a buffer and so a route.
 
-The routed ECO (``hse_eco.tcl``, ``make hse-eco``) runs between the flow's final stage and the
-threshold ECO, on the routed parasitics and one corner a session. A survey at the fast corner notes
+The routed ECO (``hse_eco.tcl``, ``make hse-eco``) runs between two rounds of the threshold ECO,
+on the routed parasitics and one corner a session. A survey at the fast corner notes
 each port register's clock latency and each endpoint's hold slack under 40 ps. The repair session at
 the slow corner then:
 
@@ -509,6 +509,13 @@ fourth iteration to its last, which it no longer tried to repair, since the new 
 wires of nets that it does not route again, and it had stopped once on a pin without access point
 (DRT-1231). If the route stops on such a pin, that net's wires are removed and the route runs
 again, up to four times in all.
+
+On the sixth run's layout (the seventh run, runs/top-closure.rst) the routed ECO and the threshold
+ECO after it took hold at FF from -11.0 ps to +1.3 ps, slew at SS from 28 pins to 3 and the port
+registers' skew at SS from 57.2 ps to 40.4 ps, in sign-off. Open after them: the port registers'
+skew at FF, 46.1 ps, where the collector of column 0 comes late behind its clock gate and the delay
+buffers ahead of it, and 66.9 ps of clock pin slew at TT behind the ECO's own BUFx2 on a leaf whose
+registers lie 55 um apart.
 
 Crossing between top and lane
 -----------------------------

@@ -198,23 +198,6 @@ area of the level (macros and lanes left out).
      - 0
      - 8,411.5 (sign-off)
      - top-closure.rst
-
-Records:
-
-- lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of
-  SLOTS, and clocks_per_tile at SLOTS = 1 and 2.
-- top-placement.rst: the top's first placement, the RTL pipelining that followed, the die sized from the
-  placed lane, and the drop estimate.
-- verification.rst: the benches, coverage and the surviving mutants and the tests that answered them.
-- lane-routing.rst: the lane's clock tree, global route congestion and its fix, the routed lane and its
-  rebuild after the first sign-off run.
-- top-clock-tree.rst: the top's clock tree, from the tree builder alone to the project's trunk and
-  the delay lines that bring its groups of sinks to one arrival.
-- top-routing.rst: the lanes moved onto the M5 track grid for pin access, the first detailed route,
-  which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
-- top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
-  fourth run to GDS and its sign-off, and a first test of the routed ECO stage.
-- signoff.csv: the figures of the last whole sign-off run of each level, written by the command.
    * - top, named intake registers and count copies, hold stage at global route, threshold ECO
      - hse
      - RTL e04be64, flow 3d34c49
@@ -237,3 +220,31 @@ Records:
      - 0
      - 8,440.0 (sign-off)
      - top-closure.rst, signoff.csv
+   * - top, routed ECO (clock balance, slew, hold buffers, whole detailed route) and threshold ECO on the sixth run's layout
+     - hse
+     - RTL e04be64, flow 63f3ce3
+     - GDS and sign-off (OPEN, 27 pass)
+     - 0 (sign-off)
+     - 0 (sign-off)
+     - +6.9 (sign-off, SS), +1.3 (FF)
+     - 0
+     - 0
+     - 8,445.9 (sign-off)
+     - top-closure.rst, signoff.csv
+
+Records:
+
+- lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of
+  SLOTS, and clocks_per_tile at SLOTS = 1 and 2.
+- top-placement.rst: the top's first placement, the RTL pipelining that followed, the die sized from the
+  placed lane, and the drop estimate.
+- verification.rst: the benches, coverage and the surviving mutants and the tests that answered them.
+- lane-routing.rst: the lane's clock tree, global route congestion and its fix, the routed lane and its
+  rebuild after the first sign-off run.
+- top-clock-tree.rst: the top's clock tree, from the tree builder alone to the project's trunk and
+  the delay lines that bring its groups of sinks to one arrival.
+- top-routing.rst: the lanes moved onto the M5 track grid for pin access, the first detailed route,
+  which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
+- top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
+  fourth to seventh runs to GDS and their sign-off, and the routed ECO stage.
+- signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

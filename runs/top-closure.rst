@@ -440,3 +440,56 @@ not written, since the script gave its path inside braces; that is corrected. Th
 cells sit under wires of nets that an incremental route does not route again, so the stage now
 routes every signal and clock net again in detail on its global route (``ECO_REROUTE=all``), with
 the flow's own router arguments and antenna repair.
+
+The routed run (``ECO_REROUTE=all``, 12 threads): the repair as above, then a detailed route of all
+61,483 signal and clock nets on their global routes: 18,029 -> 2,348 -> 1,377 violations in the first
+three iterations and 0 after the stubborn-tile passes, 43 min; antenna check 0 net and 0 pin
+violations. Then the flow's final report and GDS, and the threshold ECO again::
+
+   fast  hold -4.0 ps (1 endpoint: g_column[4].u_collector/u_queue/read_pointer[0], a register that
+         the clock balance moved later)                   2 LVT cells listed
+   slow  setup -0.6 ps (1), hold -2.6 ps (1)
+         2 cells to RVT:    hold +6.9 ps
+         7 cells to LVT:    setup 0.0 ps (no endpoint below 0)
+   fast  hold +1.3 ps (no endpoint below 0)
+
+Sign-off (``signoff run signoff/hse.toml --record``, into a folder of its own, with the flow of
+63f3ce3): SIGNOFF OPEN, 27 checks pass, among them slack: setup is met in every mode and corner
+(0 ps at the lock-up latches, +15.7 ps at ``scan_out[11]``), hold +6.9 ps at SS, +5.6 ps at TT and
++1.3 ps at FF. The first sign-off run on this layout failed only on the pending row for slack, which
+nothing failed under any more (SIGNOFF FAIL, 26 pass); with the row removed the second run gives the
+verdict above. Open::
+
+   clocks      port register skew 46.1 ps at FF against 45.45 ps: g_column[0].u_collector/stamp_data[3]
+               at 509.7 ps, mean 463.6 ps, 17 of 1,027 port registers over; 40.4 ps at SS, 41.8 ps at TT
+               clock pin slew 66.9 ps at TT against 60 ps on 7 pins (g_column[4].u_collector hold, busy,
+               count, read and write pointers), behind the ECO's BUFx2 on clknet_1_1__leaf_clk_tap_5_south,
+               whose registers lie up to 55 um apart (hold$ at x = 420.7 um, the others near 357 um)
+   electrical  3 pins over 320 ps at SS (worst 337.2 ps at u_feeder/_4160_/Y), none at TT or FF
+
+Against the sixth run: hold at FF from -11.0 ps (4 endpoints) to +1.3 ps, slew from 28 pins to 3,
+port skew at SS from 57.2 ps to 40.4 ps; the port skew at FF moved from 44.6 ps (pass) to 46.1 ps
+(miss) with the new detailed route of the whole top, and the clock pin slew at TT is new. The ECO's
+estimate for that leaf, timed without wire parasitics on the new net, put its registers at 694.9 ps
+at SS; routed, they come at about 714 ps with a slew of 95.7 ps at SS.
+
+The project's own checks on this layout: the 16 chains flush from three start states (0
+mismatches); Vt mix 0.0% SLVT of 60,637 cells; channels 7.686 um; clock tree: the top's mean flop
+arrival 719.5 ps, the lanes' registers 38.4 to 55.3 ps before it (limit 30 ps), and, with the check's
+new item for the plan's bound on the top's port registers, 531 of 1,028 port registers more than
+30 ps from the mean (worst -40.0 ps at g_column[3].u_collector/stamp_data[45]); on the sixth run's
+layout the same item read 501 over, worst -56.8 ps. Flat timing (``make flat-timing``): func slow
+setup -19.5 ps (``scan_out[11]``) and hold -18.4 ps (``u_intake/u_work_fifo/g_entry[0].entry[1]``
+SI), func fast hold -5.5 ps (-155.9 ps in all), shift hold -579.8 ps (slow) and -402.6 ps (fast),
+the script's reading described above.
+
+A second pass of the routed ECO on this layout was tried with two more repairs, stopped before its
+detailed route and not committed: sizing up the driver of each leaf whose port registers come late
+at FF, estimated from the survey, and of each leaf whose clock pins exceed 85 ps of slew at SS (about
+57 ps at TT on this leaf). The eight leaves under the clock gate of column 0's collector went from
+BUFx8 to BUFx12f and the leaf of the south tap of column 1 was already BUFx12f, and their estimated
+latest arrival at FF stayed at 504.5 to 509.5 ps against the 504.0 ps that the 5 ps margin asks
+(509.05 ps passes sign-off): the lateness lies upstream, in the clock gate's branch and the delay
+buffers that the tree stage put ahead of it, so the next lever is those delay buffers. The ECO's
+BUFx2 on clknet_1_1__leaf_clk_tap_5_south went to BUFx3, and the slew at SS from 95.7 ps to 69.3 ps
+(estimate without the new net's wire).

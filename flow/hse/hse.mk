@@ -76,7 +76,8 @@ hse-grt-hold:
 hse-final: hse-grt-hold
 	$(HSE_ORFS) finish
 
-# routed ECO of the top (hse_eco.tcl): a survey at the fast corner, then clock balance of the port
+# routed ECO of the top (hse_eco.tcl), which make signoff runs between two rounds of the threshold
+# ECO: a survey at the fast corner, then clock balance of the port
 # registers, slew, hold and setup repair and a detailed route of the whole top at the slow corner
 # (12 threads, since the route is most of the stage), then its final report and GDS again. Its checksum of 6_final.odb keeps it from running twice on one layout;
 # the threshold ECO after it notes its own result there too.

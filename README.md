@@ -13,26 +13,25 @@ hardened partition, `hse_lane`.
 (SIGNOFF OPEN: everything that fails is on the open list).** The lane passes all 27 checks that
 apply to it (sign-off run again at commit 3d34c49 on the unchanged lane built from the sources of
 c407533 with the ECO of cadfa16); its clock skew, 49.9 ps, misses the project's own 45 ps. The top's
-sixth run (RTL of e04be64: the intake's registers named one by one and a copy of the write count per
-window candidate; flow of e95cd39: hold, setup and slew repair after global routing in sessions of
-one corner, and a threshold-swap ECO of the routed top) routed with 0 router violations, and its
-sign-off run passes 26 checks, among them setup in every mode and corner, the rtl proofs (every
-output and register equal to the RTL), DRC, LVS, ir, routing, levels, equivalence, gate simulation
-of the synthesized and final netlists, mutants and coverage. Open at the top: hold at one input path
-(rec_data[0], -7.2 ps at SS, -11.0 ps at FF on 4 endpoints), slew (28 pins at SS, worst 377 ps), the
-port register skew at SS (57.2 ps against 45.45 ps, the south band's flops of column 4), the lanes'
-clock taps against the top's mean (-38.1 to -54.5 ps against 30 ps) and flat timing across both
-levels. The routed ECO (`make hse-eco`) that would repair slew and hold stopped its detailed route on
-a pin without access point (DRT-1231) on a copy of the fifth run, and is not part of `make signoff`.
-The top figures come from the sixth run's layout and its sign-off run (`signoff run
-signoff/hse.toml --record`, into a folder of its own) at commit e95cd39; runs/top-closure.rst has
-the record.
+seventh run is the sixth run's routed layout (RTL of e04be64, flow of e95cd39) taken through the
+routed ECO of 63f3ce3 (port register clock balance, slew repair, hold buffers for both corners, a
+detailed route of the whole top, 0 router violations) and the threshold ECO again. Its sign-off run
+passes 27 checks, among them setup and hold in every mode and corner (worst hold +1.3 ps at FF),
+the rtl proofs (every output and register equal to the RTL), DRC, LVS, ir, routing, levels,
+equivalence, gate simulation of the synthesized and final netlists, mutants and coverage. Open at
+the top: slew (3 pins at SS, worst 337 ps), the port register skew at FF (46.1 ps against 45.45 ps,
+the collector of column 0), the clock pin slew at TT (66.9 ps against 60 ps on 7 pins behind the
+ECO's own clock buffer), the lanes' clock taps against the top's mean (-38.4 to -55.3 ps against
+30 ps), the plan's 30 ps for the top's port registers (531 of 1,028 over, worst 40.0 ps) and flat
+timing across both levels. The top figures come from the seventh run's layout and its sign-off run
+(`signoff run signoff/hse.toml --record`, into a folder of its own) with the flow of 63f3ce3;
+runs/top-closure.rst has the record.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, fully covered tiles | 35 clocks per tile or fewer | 34.55 (SLOTS = 2), 38.39 (SLOTS = 1) | bench workload run; runs/lane-synthesis-and-placement.rst |
 | bench on RTL, both levels | every run passes | 11 top runs and 4 lane runs pass | `make ci-function` |
-| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels (lane at 3d34c49, top's sixth run at e95cd39) |
+| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels (lane at 3d34c49, top's seventh run, flow of 63f3ce3) |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 | `make ci-function`, sign-off runs |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff-hse_lane` at 3d34c49, runs/lane-routing.rst |
@@ -41,29 +40,31 @@ the record.
 | lane static drop | 0.5% per rail | passes | lane sign-off run (ir) |
 | lane cells | 25,000 (estimate) | 32,476 at synthesis | runs/lane-synthesis-and-placement.rst |
 | lane utilization | 58% placed | 57.5% placed, 64.4% routed | `make check-floorplan-final` |
-| SLVT share | 32% or less | lane 18.0%, top 0.0% of 60,566 cells | `make check-vt-mix` on the sixth run |
+| SLVT share | 32% or less | lane 18.0%, top 0.0% of 60,637 cells | `make check-vt-mix` on the seventh run |
 | lane clock skew | 45 ps or less | 49.9 ps (miss), insertion 187 to 237 ps | `make check-clock-tree` |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| scan shift | every chain flushes | lane 2 chains, top 16 chains (2,258 to 2,729 flops each) on the final netlists | `make scan-shift-lane`, `make scan-shift-top` on the sixth run |
+| scan shift | every chain flushes | lane 2 chains, top 16 chains (2,258 to 2,729 flops each) on the final netlists | `make scan-shift-lane`, `make scan-shift-top` on the seventh run |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
-| flat timing, both levels | 0 or more | func slow: setup -23.3 ps (scan_out[11] through the lane's netlist), hold -36.5 ps (rec_data[0]); func fast: hold -24.7 ps; shift: hold -588.2 ps (slow) and -408.6 ps (fast) on axi_clk to clk paths, where sta drops the axi_clk gate's clock path under scan_en = 1 (miss) | `make flat-timing` on the sixth run |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; open slack (hold), clocks (port skew at SS) and electrical (slew) | sixth run's sign-off, runs/top-closure.rst |
-| top setup, SS | 0 or more | met in every mode and corner | top sign-off run (slack), sixth run |
-| top hold | 0 or more | -7.2 ps at SS, -6.1 ps at TT (1 endpoint), -11.0 ps at FF (4 endpoints), worst rec_data[0] to u_intake/write_data[0] | top sign-off run (slack), sixth run |
-| top slew | 320 ps | 28 pins over at SS, worst 377 ps (a feeder net); 1 at TT (327 ps); none at FF | top sign-off run (electrical), sixth run |
-| top port register skew | 45.45 ps | 57.2 ps at SS (miss: the south band's flops of column 4 early), 40.0 ps at TT, 44.6 ps at FF | top sign-off run (clocks), sixth run |
-| lane taps against the top's mean arrival | within 30 ps | -38.1 to -54.5 ps on the sixth routed top (miss) | `make check-clock-tree` |
-| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off run (ir), sixth run |
-| top DRC, LVS | clean | pass | top sign-off run, sixth run |
-| top routing | no violations | 0 | top sign-off run (routing), sixth run |
-| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis | top sign-off run (size), sixth run |
-| top global route overflow | none | 0 (fifth and sixth runs) | runs/top-closure.rst |
+| flat timing, both levels | 0 or more | func slow: setup -19.5 ps (scan_out[11] through the lane's netlist), hold -18.4 ps (an SI pin of the intake's work FIFO); func fast: hold -5.5 ps (-155.9 ps in all); shift: hold -579.8 ps (slow) and -402.6 ps (fast) on axi_clk to clk paths, where sta drops the axi_clk gate's clock path under scan_en = 1 (miss) | `make flat-timing` on the seventh run |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open clocks (port skew at FF, clock pin slew at TT) and electrical (slew at SS) | seventh run's sign-off, runs/top-closure.rst |
+| top setup, every mode and corner | 0 or more | met (0 ps at the lock-up latches, +15.7 ps at scan_out[11]) | top sign-off run (slack), seventh run |
+| top hold | 0 or more | met: +6.9 ps at SS, +5.6 ps at TT, +1.3 ps at FF (was -11.0 ps at FF on the sixth run) | top sign-off run (slack), seventh run |
+| top slew | 320 ps | 3 pins over at SS, worst 337 ps (feeder nets); none at TT or FF (were 28 and 1) | top sign-off run (electrical), seventh run |
+| top port register skew | 45.45 ps | 40.4 ps at SS (was 57.2 ps), 41.8 ps at TT, 46.1 ps at FF (miss: the collector of column 0 late, 17 of 1,027 over) | top sign-off run (clocks), seventh run |
+| lane taps against the top's mean arrival | within 30 ps | -38.4 to -55.3 ps on the seventh routed top (miss) | `make check-clock-tree` |
+| top port registers against their mean (plan) | within 30 ps | 531 of 1,028 over, worst -40.0 ps (miss) | `make check-clock-tree` on the seventh run |
+| top clock pin slew at TT | 60 ps | 66.9 ps on 7 pins (miss) | top sign-off run (clocks), seventh run |
+| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off run (ir), seventh run |
+| top DRC, LVS | clean | pass | top sign-off run, seventh run |
+| top routing | no violations | 0 | top sign-off run (routing), seventh run |
+| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis | top sign-off run (size), seventh run |
+| top global route overflow | none | 0 (fifth run, whose global route the sixth and seventh keep) | runs/top-closure.rst |
 | channels between lanes | 12 um or less | 7.686 um | `make check-floorplan-final` |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with their figures, in `signoff/pending`: the top's electrical, slack (hold) and clocks
-checks, flat timing across the levels and the clock skew and insertion of both levels.
+Open, with their figures, in `signoff/pending`: the top's electrical and clocks checks, flat
+timing across the levels and the clock skew and insertion of both levels.
 The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
 command's ir check at each level against each level's locked limit, so the project has no script of
 its own for it.
@@ -83,8 +84,8 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
 | `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
 | `make hse-grt-hold` | hold repair, at the slow corner setup repair, and last slew and capacitance repair, of the globally routed top in sessions of one corner each (part of `make hse-final`) |
-| `make hse-vt-eco` | threshold-swap ECO of the routed top (RVT and LVT twins only, no placement or routing change) in sessions of one corner each, then its final report and GDS (part of `make signoff`) |
-| `make hse-eco` | routed ECO of the top (part of `make signoff`, before the threshold ECO): a survey at FF, then at SS a buffer on each clock leaf whose port registers come too early, slew and capacitance repair, delay buffers in front of each register endpoint short of 5 ps of hold at SS or, estimated, at FF, setup repair, and a detailed route of the whole top on its global route; then its final report and GDS |
+| `make hse-vt-eco` | threshold-swap ECO of the routed top (RVT and LVT twins only, no placement or routing change) in sessions of one corner each, then its final report and GDS (part of `make signoff`, before and after the routed ECO) |
+| `make hse-eco` | routed ECO of the top (part of `make signoff`, between two rounds of the threshold ECO): a survey at FF, then at SS a buffer on each clock leaf whose port registers come too early, slew and capacitance repair, delay buffers in front of each register endpoint short of 5 ps of hold at SS or, estimated, at FF, setup repair, and a detailed route of the whole top on its global route; then its final report and GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in build/handoff |
 | `make place` | both levels to placement, the top's placed timing and its drop estimate |
 | `make check-vt-mix`, `check-slices`, `check-clock-tree`, `check-floorplan-final`, each also as `-fault` | the project's checks of the final layouts |
