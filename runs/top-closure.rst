@@ -490,6 +490,19 @@ at FF, estimated from the survey, and of each leaf whose clock pins exceed 85 ps
 BUFx8 to BUFx12f and the leaf of the south tap of column 1 was already BUFx12f, and their estimated
 latest arrival at FF stayed at 504.5 to 509.5 ps against the 504.0 ps that the 5 ps margin asks
 (509.05 ps passes sign-off): the lateness lies upstream, in the clock gate's branch and the delay
-buffers that the tree stage put ahead of it, so the next lever is those delay buffers. The ECO's
+buffers that the tree stage put ahead of it, so the next lever is those delay buffers. Traced at FF
+on the seventh run's routed parasitics (latency midway between early and late)::
+
+   g_column[0].u_collector/stamp_data[3] CLK                 509.7 ps   (mean of all registers 463.6 ps)
+     clkbuf_3_0_0_clk_gate_1              BUFx8    out 507.1
+     clkbuf_0_clk_gate_1                  BUFx12f  out 488.0
+     u_link_gate/u_icg                    ICGx2    out 475.6
+     clk_delay_..._u_icg_2_1 .. _1_0      4 x BUFx2, out 464.0, 452.0, 442.2, 432.5
+     clk_gtap_1_south                     BUFx12f  out 419.7
+     clk_tap_1_feed_2 ... clk_trunk_1     11 x BUFx12f
+
+Each of the four delay buffers in front of that clock gate gives 10 to 12 ps at FF; one fewer would
+put the gate's registers about 11 ps earlier at FF, inside the 45.45 ps (an estimate from this
+trace; the slow corner was not traced). The ECO's
 BUFx2 on clknet_1_1__leaf_clk_tap_5_south went to BUFx3, and the slew at SS from 95.7 ps to 69.3 ps
 (estimate without the new net's wire).
