@@ -503,6 +503,6 @@ on the seventh run's routed parasitics (latency midway between early and late)::
 
 Each of the four delay buffers in front of that clock gate gives 10 to 12 ps at FF; one fewer would
 put the gate's registers about 11 ps earlier at FF, inside the 45.45 ps (an estimate from this
-trace; the slow corner was not traced). The ECO's
-BUFx2 on clknet_1_1__leaf_clk_tap_5_south went to BUFx3, and the slew at SS from 95.7 ps to 69.3 ps
+trace; the slow corner was not traced). In the same trial the first pass's BUFx2 on
+clknet_1_1__leaf_clk_tap_5_south went to BUFx3, and the slew there at SS from 95.7 ps to 69.3 ps
 (estimate without the new net's wire).
