@@ -25,7 +25,11 @@ ECO's own clock buffer), the lanes' clock taps against the top's mean (-38.4 to 
 30 ps), the plan's 30 ps for the top's port registers (531 of 1,028 over, worst 40.0 ps) and flat
 timing across both levels. The top figures come from the seventh run's layout and its sign-off run
 (`signoff run signoff/hse.toml --record`, into a folder of its own) with the flow of 63f3ce3;
-runs/top-closure.rst has the record.
+runs/top-closure.rst has the record. The seventh run was built stage by stage, each stage with
+the committed scripts of its time and from the stage before it (the fifth run's synthesis to global
+route, the sixth run's hold stage, route and first threshold ECO, then the routed ECO and the second
+threshold ECO), in the order that `make signoff` now runs them; one `make signoff` from a clean
+checkout has not been run end to end.
 
 | target | specification | measured | run |
 |---|---|---|---|
