@@ -222,7 +222,7 @@ area of the level (macros and lanes left out).
      - top-closure.rst, signoff.csv
    * - top, routed ECO (clock balance, slew, hold buffers, whole detailed route) and threshold ECO on the sixth run's layout
      - hse
-     - RTL e04be64, flow 63f3ce3
+     - RTL e04be64, flow 726ac68
      - GDS and sign-off (OPEN, 27 pass)
      - 0 (sign-off)
      - 0 (sign-off)

@@ -454,7 +454,7 @@ violations. Then the flow's final report and GDS, and the threshold ECO again::
    fast  hold +1.3 ps (no endpoint below 0)
 
 Sign-off (``signoff run signoff/hse.toml --record``, into a folder of its own, with the flow of
-63f3ce3): SIGNOFF OPEN, 27 checks pass, among them slack: setup is met in every mode and corner
+726ac68): SIGNOFF OPEN, 27 checks pass, among them slack: setup is met in every mode and corner
 (0 ps at the lock-up latches, +15.7 ps at ``scan_out[11]``), hold +6.9 ps at SS, +5.6 ps at TT and
 +1.3 ps at FF. The first sign-off run on this layout failed only on the pending row for slack, which
 nothing failed under any more (SIGNOFF FAIL, 26 pass); with the row removed the second run gives the

@@ -14,7 +14,7 @@ hardened partition, `hse_lane`.
 apply to it (sign-off run again at commit 3d34c49 on the unchanged lane built from the sources of
 c407533 with the ECO of cadfa16); its clock skew, 49.9 ps, misses the project's own 45 ps. The top's
 seventh run is the sixth run's routed layout (RTL of e04be64, flow of e95cd39) taken through the
-routed ECO of 63f3ce3 (port register clock balance, slew repair, hold buffers for both corners, a
+routed ECO of 726ac68 (port register clock balance, slew repair, hold buffers for both corners, a
 detailed route of the whole top, 0 router violations) and the threshold ECO again. Its sign-off run
 passes 27 checks, among them setup and hold in every mode and corner (worst hold +1.3 ps at FF),
 the rtl proofs (every output and register equal to the RTL), DRC, LVS, ir, routing, levels,
@@ -24,7 +24,7 @@ the collector of column 0), the clock pin slew at TT (66.9 ps against 60 ps on 7
 ECO's own clock buffer), the lanes' clock taps against the top's mean (-38.4 to -55.3 ps against
 30 ps), the plan's 30 ps for the top's port registers (531 of 1,028 over, worst 40.0 ps) and flat
 timing across both levels. The top figures come from the seventh run's layout and its sign-off run
-(`signoff run signoff/hse.toml --record`, into a folder of its own) with the flow of 63f3ce3;
+(`signoff run signoff/hse.toml --record`, into a folder of its own) with the flow of 726ac68;
 runs/top-closure.rst has the record. The seventh run was built stage by stage, each stage with
 the committed scripts of its time and from the stage before it (the fifth run's synthesis to global
 route, the sixth run's hold stage, route and first threshold ECO, then the routed ECO and the second
@@ -35,7 +35,7 @@ checkout has not been run end to end.
 |---|---|---|---|
 | throughput, fully covered tiles | 35 clocks per tile or fewer | 34.55 (SLOTS = 2), 38.39 (SLOTS = 1) | bench workload run; runs/lane-synthesis-and-placement.rst |
 | bench on RTL, both levels | every run passes | 11 top runs and 4 lane runs pass | `make ci-function` |
-| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels (lane at 3d34c49, top's seventh run, flow of 63f3ce3) |
+| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels (lane at 3d34c49, top's seventh run, flow of 726ac68) |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 | `make ci-function`, sign-off runs |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff-hse_lane` at 3d34c49, runs/lane-routing.rst |
