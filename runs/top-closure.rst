@@ -506,3 +506,13 @@ put the gate's registers about 11 ps earlier at FF, inside the 45.45 ps (an esti
 trace; the slow corner was not traced). In the same trial the first pass's BUFx2 on
 clknet_1_1__leaf_clk_tap_5_south went to BUFx3, and the slew there at SS from 95.7 ps to 69.3 ps
 (estimate without the new net's wire).
+
+A third trial on the seventh run's layout, also not committed, sized up the delay buffers above each
+leaf whose port registers come late at FF instead. Its loop read the FF estimate without bringing
+the timing up to date after each change, so it took every such buffer from BUFx2 to BUFx12f (six
+above the south tap of column 1, four above the clock gate of column 0's collector). Read again
+afterwards: those leaves move from 752.2..754.4 ps to 732.5..742.6 ps at SS, and their latest
+estimated arrival at FF from 509.5 and 510.5 ps to 496.7 to 502.9 ps against the mean of 463.6 ps
+(39.3 ps at most, inside 45.45 ps); the port registers then spread from 679.5 to 743.3 ps at SS
+(40.4 ps); with 11 hold buffers, 30 new or resized cells in all. Its detailed route of the whole
+top had not ended when this record was written, so there is no routed or signed-off figure for it.
