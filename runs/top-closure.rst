@@ -515,4 +515,12 @@ afterwards: those leaves move from 752.2..754.4 ps to 732.5..742.6 ps at SS, and
 estimated arrival at FF from 509.5 and 510.5 ps to 496.7 to 502.9 ps against the mean of 463.6 ps
 (39.3 ps at most, inside 45.45 ps); the port registers then spread from 679.5 to 743.3 ps at SS
 (40.4 ps); with 11 hold buffers, 30 new or resized cells in all. Its detailed route of the whole
-top had not ended when this record was written, so there is no routed or signed-off figure for it.
+top ended with 0 violations (49 min, 12 threads; antenna check clean), and the threshold ECO after it
+took setup at SS from -4.5 ps (1 endpoint) to met, with hold +6.9 ps at SS and +4.9 ps at FF in its
+sessions. Sign-off of that trial layout, slack, clocks and electrical only (``signoff run --only
+slack,clocks,electrical``, into a folder of its own): slack passes in every mode and corner,
+electrical has no pin over a limit (it failed only on the pending row for slew, which nothing failed
+under), the clock pin slew passes, and the port register skew at FF is 45.9 ps against 45.45 ps
+(g_column[0].u_collector/stamp_data[3] at 507.4 ps, mean 461.5 ps, 9 of 1,027 over), where the
+estimate before routing gave 39.3 ps. The trial's layout is build/hse10, not part of the committed
+flow; its script is not committed.
