@@ -29,7 +29,9 @@ runs/top-closure.rst has the record. The seventh run was built stage by stage, e
 the committed scripts of its time and from the stage before it (the fifth run's synthesis to global
 route, the sixth run's hold stage, route and first threshold ECO, then the routed ECO and the second
 threshold ECO), in the order that `make signoff` now runs them; one `make signoff` from a clean
-checkout has not been run end to end.
+checkout has not been run end to end. A trial pass of the routed ECO on this layout that also sizes
+up the clock delay buffers above the late leaves (not in the flow) passed slack, electrical and the
+clock pin slew in a partial sign-off and left the port skew at FF at 45.9 ps (runs/top-closure.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
