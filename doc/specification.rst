@@ -832,6 +832,20 @@ propagated clocks. It must show no negative setup or hold slack, every loaded ne
 lane instance linked to the lane netlist. The top's own sign-off times the lanes through their timing
 view, which leaves out the paths inside a lane and the two clock trees as built.
 
+Two points of the set-up keep the flat run's constraints those of the top. First, the port budgets
+refer to the mean clock arrival of the level's own registers (``at_mean_arrival``), which sign-off takes
+with the lanes and the SRAMs as macros; linked flat, the lanes' registers are leaf cells of the top and
+the session has no database to name the SRAMs as macros, so the script filters the list of register
+latencies to the top's own registers once the constraints have sourced sign-off's clock arrival
+helpers. Without it the mean took in the lanes' registers and moved the reference about 30 ps (on the
+seventh run: setup -19.5 ps at ``scan_out[11]``, hold -18.4 ps and -5.5 ps, all passing in sign-off).
+Second, the kit's clock gates give GCLK's falling arc the condition ``(ENA) + (!ENA * SE)`` and the rising
+arc none; with scan_en held at 1 in shift mode the condition is always true, and OpenSTA then leaves
+out the unconditioned rising arc, so no clock passes a gate held open and every register behind a clock
+gate went untimed in shift mode (the seventh run's -579.8 ps hold at ``scan_lockup_0_0`` was axi_clk
+with no latency). The script reads a copy of each sequential library without that condition, written
+to its run folder, and fails if a library has no such arc.
+
 
 Power grid
 ==========

@@ -524,3 +524,38 @@ under), the clock pin slew passes, and the port register skew at FF is 45.9 ps a
 (g_column[0].u_collector/stamp_data[3] at 507.4 ps, mean 461.5 ps, 9 of 1,027 over), where the
 estimate before routing gave 39.3 ps. The trial's layout is build/hse10, not part of the committed
 flow; its script is not committed.
+
+Flat timing corrected
+---------------------
+
+The flat timing check's failures on the seventh run came from its own set-up, not from the design.
+Traced path by path against sign-off's timing of the same layout:
+
+* The port budgets refer to the register nearest the mean clock arrival (``at_mean_arrival``). Linked
+  flat in a session without a database, the mean took in the lanes' 30,000 registers and the SRAMs,
+  which sign-off leaves out as macros: the reference became a lane register
+  (``g_column[5].u_lane/.../stage2_sum[11]``) instead of sign-off's
+  ``g_column[6].u_collector/.../entry[12]`` (mean 719.9 ps at SS). That moved the required time of
+  ``scan_out[11]`` by 30.3 ps, of the work FIFO's SI by 30.8 ps and of ``write_data[187]`` at FF by
+  14.2 ps: the three func misses.
+* In shift mode the kit's clock gate arcs, GCLK's fall with ``when : "(ENA) + (!ENA * SE)"`` and its
+  rise with no condition, lose the rise under scan_en = 1 in OpenSTA, so no clock passed a gate held
+  open: the axi_clk gate's output had no arrival (``u_axi_clock/u_gate/u_icg/GCLK ... 0.00``), which gave
+  the -579.8 ps and -402.6 ps at ``scan_lockup_0_0``, and every register behind a clock gate went
+  untimed in shift mode (for example ``entry[1]/SI``: "No paths found").
+
+``flat_timing.tcl`` now filters the clock arrival helpers' register list to the top's own registers
+and reads a copy of each sequential library without that condition, written to its run folder (it
+fails if a library has none). ``make flat-timing`` on the seventh run's layout with the corrected
+script (sign-off's netlists and parasitics of both levels)::
+
+   func slow    setup   0.0 ps   hold +6.9 ps   PASS   (sign-off: 0.0, +6.9)
+   func fast    setup +77.5 ps   hold +0.9 ps   PASS   (sign-off: hold +1.3)
+   shift slow   setup +154.4 ps  hold +6.9 ps   PASS
+   shift fast   setup +429.1 ps  hold +0.9 ps   PASS
+
+The worst flat hold at FF, +0.9 ps, lies on a lane output: the lane's fast view gives 163.2 ps from
+clk to ``stamp_data[38]`` where the lane's netlist gives 157.6 ps, so the view is 5 to 8 ps optimistic
+on the lane's outputs (the same at SS on ``scan_out``: 448.6 ps against 453.7 ps). Its cause in the
+view writer has not been found; it is listed as a weakness of the hierarchical timing.
+

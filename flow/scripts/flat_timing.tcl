@@ -105,7 +105,28 @@ foreach threshold {L R SL} {
   read_liberty $library_folder/asap7sc7p5t_INVBUF_${threshold}VT_${process}_nldm_220122.lib.gz
   read_liberty $library_folder/asap7sc7p5t_OA_${threshold}VT_${process}_nldm_211120.lib.gz
   read_liberty $library_folder/asap7sc7p5t_SIMPLE_${threshold}VT_${process}_nldm_211120.lib.gz
-  read_liberty $library_folder/asap7sc7p5t_SEQ_${threshold}VT_${process}_nldm_220123.lib
+  # The kit's clock gates give GCLK's falling arc the condition (ENA) + (!ENA * SE) and its rising
+  # arc none. With scan_en held at 1 in shift mode the condition is always true and OpenSTA then
+  # leaves the unconditioned rising arc out, so no clock passes a gate held open: before this mend
+  # the shift runs timed every register behind a clock gate as unclocked (the seventh run's shift
+  # hold of -579.8 ps at scan_lockup_0_0 came from axi_clk with no latency). The copy read here,
+  # written to the run's folder, drops that condition; each library must hold it.
+  set sequential $library_folder/asap7sc7p5t_SEQ_${threshold}VT_${process}_nldm_220123.lib
+  set channel [open $sequential]
+  set text [read $channel]
+  close $channel
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$mended == 0} {
+    puts "FAIL no clock gate arc with the scan enable condition in $sequential"
+    exit 1
+  }
+  file mkdir $out/libraries
+  set sequential $out/libraries/[file tail $sequential]
+  set channel [open $sequential w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "clock gate arcs mended: $mended in $sequential"
+  read_liberty $sequential
 }
 read_liberty $library_folder/fakeram_256x64.lib
 read_liberty $library_folder/fakeram7_128x64.lib
@@ -206,7 +227,51 @@ if {[llength $partial]} {
 # cleared here and each mode holds scan_en as sign-off does
 unset -nocomplain ::env(HSE_FLOW_SDC)
 set ::clock_tree_built 1
+# The port budgets refer to the mean arrival of the level's own registers (at_mean_arrival), which
+# sign-off takes with the lanes and SRAMs as macros. Linked flat, the lanes' registers are leaf
+# cells of the top and, with no database, the SRAMs are not known as macros, so the mean would take
+# in 30,000 lane registers: on the seventh run it moved the reference 30 ps and failed paths that
+# sign-off passes. Once the constraints have sourced sign-off's clock arrival helpers, their list of
+# register latencies is filtered here to the top's own registers.
+if {$level eq "hse"} {
+  set ::flat_partitions [lmap lane $lanes {string cat [get_full_name $lane] /}]
+  set ::flat_macros {fakeram_256x64 fakeram7_128x64}
+  proc ::flat_own_latencies {{skip {}}} {
+    set found [::clock_arrival::flat_all_latencies [concat $skip $::flat_macros]]
+    dict for {clock pins} $found {
+      dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        foreach prefix $::flat_partitions {
+          if {[string equal -length [string length $prefix] $prefix $name]} {
+            dict unset found $clock $pin
+            break
+          }
+        }
+      }
+    }
+    return $found
+  }
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set code [catch {uplevel 1 [list ::flat_source {*}$args]} result options]
+    if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::flat_all_latencies] eq ""} {
+      rename ::clock_arrival::latencies ::clock_arrival::flat_all_latencies
+      interp alias {} ::clock_arrival::latencies {} ::flat_own_latencies
+      puts "mean clock arrival over the top's own registers, without the lanes' and the SRAMs'"
+    }
+    return -options $options $result
+  }
+}
 read_sdc constraints/$level.$mode.sdc
+if {$level eq "hse" && [info commands ::clock_arrival::flat_all_latencies] eq ""} {
+  puts "FAIL the constraints did not source sign-off's clock arrival helpers (sdc.tcl)"
+  exit 1
+}
+foreach clock {clk axi_clk} {
+  if {[llength [get_clocks -quiet $clock]]} {
+    puts [format "mean arrival of %s: %.1f ps" $clock [mean_clock_arrival $clock]]
+  }
+}
 set_propagated_clock [all_clocks]
 
 # lane boundary and lane registers
