@@ -22,8 +22,9 @@ equivalence, gate simulation of the synthesized and final netlists, mutants and 
 the top: slew (3 pins at SS, worst 337 ps), the port register skew at FF (46.1 ps against 45.45 ps,
 the collector of column 0), the clock pin slew at TT (66.9 ps against 60 ps on 7 pins behind the
 ECO's own clock buffer), the lanes' clock taps against the top's mean (-38.4 to -55.3 ps against
-30 ps), the plan's 30 ps for the top's port registers (531 of 1,028 over, worst 40.0 ps) and flat
-timing across both levels. The top figures come from the seventh run's layout and its sign-off run
+30 ps) and the plan's 30 ps for the top's port registers (531 of 1,028 over, worst 40.0 ps). Flat
+timing across both levels passes on this layout in every mode and corner since the flat script's
+set-up was corrected (9940237). The top figures come from the seventh run's layout and its sign-off run
 (`signoff run signoff/hse.toml --record`, into a folder of its own) with the flow of 726ac68;
 runs/top-closure.rst has the record. The seventh run was built stage by stage, each stage with
 the committed scripts of its time and from the stage before it (the fifth run's synthesis to global
@@ -69,8 +70,7 @@ clock pin slew in a partial sign-off and left the port skew at FF at 45.9 ps (ru
 | channels between lanes | 12 um or less | 7.686 um | `make check-floorplan-final` |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with their figures, in `signoff/pending`: the top's electrical and clocks checks, flat
-timing across the levels and the clock skew and insertion of both levels.
+Open, with their figures, in `signoff/pending`: the top's electrical and clocks checks and the clock skew and insertion of both levels.
 The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
 command's ir check at each level against each level's locked limit, so the project has no script of
 its own for it.
