@@ -186,3 +186,38 @@ and the M1 and M2 rails, mostly at clock gate outputs, on nets that the ECO did 
 flow's own detailed route of the same lane had ended at 0. Whether sign-off's DRC deck sees them is
 read from the lane's sign-off run. The flow's final report after the ECO gives 0 slew and 0
 capacitance violations and a worst setup slack of +6.8 ps (was +4.9 ps).
+
+Clock balance trial
+===================
+
+The lane's clock skew, 49.9 ps at SS against the plan's 45 ps (``make check-clock-tree``), comes
+from the tree builder's balance of the clock gates: it puts BUFx12f delay buffers (``delaybuf_*``,
+about 17 ps each at SS) above the gates and above the 342 ungated registers, and the 36 groups' mean
+arrivals still run from 192.5 ps to 230.6 ps. The earliest registers are those of
+``edge_plane[2].u_plane/slot[1]``, whose gate has no delay buffer (187.1 to 197.3 ps); the latest are
+the ungated record registers behind five delay buffers (215.1 to 237.0 ps). The tree stage's own
+database, on estimated parasitics, shows the same spread (198.2 to 240.6 ps), so it comes from the
+balance and not from routing. Both levels' tree and ECO sessions load the slow and the fast corner
+together, and there a pin's early arrival is the fast corner's: a balance taken midway between
+early and late in such a session mixes the corners (read on the routed top: ``g_column[0].u_lane/clk``
+at 523.0 ps late and 305.0 ps early in a two-corner session).
+
+A trial, not committed, extended the lane's ECO with a clock balance in a session of the slow corner
+alone, on the routed parasitics of the seventh run's lane (build cache, not part of the flow): one
+change at a time while each improves the skew, either the latest register's branch moved over its
+nearest delay buffer or the earliest register's clock gate hung on the output of a clock buffer that
+arrives later, the nearest one. Its moves: the loads of ``delaybuf_22``, ``delaybuf_6`` and
+``delaybuf_0`` onto those buffers' inputs (49.9 -> 46.9 -> 42.5 -> 41.4 ps) and the clock gate of
+``edge_plane[2].u_plane/slot[1]`` from ``clknet_leaf_1_clk`` onto ``delaynet_4_clk`` (103.5 ps to
+136.6 ps at its clock pin; 34.3 ps estimated), with the three delay buffers removed and the five
+changed nets routed again (0 violations). On the routed result the project's clock tree check
+passes: 3,764 registers from 195.1 ps to 231.7 ps, skew 36.6 ps. Timed in the same way (one corner
+a session, func mode, the lane's own constraints) it breaks timing that the lane met before:
+
+   slow   setup -6.7 ps (6 endpoints; was +5.5 ps), hold +1.4 ps (was +36.7 ps)
+   fast   hold -8.8 ps (25 endpoints, SI pins of the moved slot[1] group; was +7.5 ps)
+
+The gate moved 33 ps where about 9 ps would have brought the skew inside the bound; the change
+must be chosen by its effect on hold at FF and setup at SS as well, which needs the fast corner's
+survey and hold buffers that the top's routed ECO has, and so a route of the whole lane. The lane's
+tree and ECO stay as they were; the skew stays open at 49.9 ps.
