@@ -197,8 +197,8 @@ arrivals still run from 192.5 ps to 230.6 ps. The earliest registers are those o
 ``edge_plane[2].u_plane/slot[1]``, whose gate has no delay buffer (187.1 to 197.3 ps); the latest are
 the ungated record registers behind five delay buffers (215.1 to 237.0 ps). The tree stage's own
 database, on estimated parasitics, shows the same spread (198.2 to 240.6 ps), so it comes from the
-balance and not from routing. Both levels' tree and ECO sessions load the slow and the fast corner
-together, and there a pin's early arrival is the fast corner's: a balance taken midway between
+balance and not from routing. The tree stage of both levels and the lane's ECO load the slow and
+the fast corner together, and there a pin's early arrival is the fast corner's: a balance taken midway between
 early and late in such a session mixes the corners (read on the routed top: ``g_column[0].u_lane/clk``
 at 523.0 ps late and 305.0 ps early in a two-corner session).
 
