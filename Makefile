@@ -15,7 +15,7 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-hse_lane signoff-hse handoff check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
+.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-flat signoff-own signoff-hse_lane signoff-hse handoff check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
 
 include flow/hse/hse.mk
 include flow/sims.mk
@@ -127,9 +127,21 @@ signoff-build:
 	$(MAKE) hse-views
 	$(MAKE) handoff
 
-signoff-checks: signoff-hse_lane signoff-hse fourstate fourstate-fault scan-shift-lane scan-shift-top scan-shift-fault \
-	check-vt-mix check-vt-mix-fault check-slices check-slices-fault check-clock-tree check-clock-tree-fault \
-	check-floorplan-final check-floorplan-final-fault flat-timing flat-timing-fault
+# sign-off of both levels side by side, then flat timing (which reads sign-off's netlists and
+# parasitics) beside the project's other checks; every check runs, and the target fails if any does
+signoff-checks:
+	status=0; \
+	$(MAKE) -k -j2 signoff-hse_lane signoff-hse || status=1; \
+	$(MAKE) -k -j2 signoff-flat signoff-own || status=1; \
+	exit $$status
+
+signoff-flat:
+	$(MAKE) -k flat-timing flat-timing-fault
+
+signoff-own:
+	$(MAKE) -k fourstate fourstate-fault scan-shift-lane scan-shift-top scan-shift-fault \
+	  check-vt-mix check-vt-mix-fault check-slices check-slices-fault check-clock-tree check-clock-tree-fault \
+	  check-floorplan-final check-floorplan-final-fault
 
 signoff-hse_lane:
 	signoff run signoff/hse_lane.toml --out $(SIGNOFF_OUT)/hse_lane -j 8
