@@ -483,22 +483,42 @@ corner. A hold miss that needs more delay than a threshold swap gives (rec_data[
 input register, -11.0 ps at FF on the sixth run) needs a buffer and so a route.
 
 The routed ECO (``hse_eco.tcl``, ``make hse-eco``) runs between two rounds of the threshold ECO,
-on the routed parasitics and one corner a session. A survey at the fast corner notes
-each port register's clock latency and each endpoint's hold slack under 40 ps. The repair session at
-the slow corner then:
+on the routed parasitics and one corner a session. A survey at the fast corner first brings late
+branches forward: above each port register later than the clock's mean by more than 25 ps (the
+plan's 30 ps less 5 ps) it walks the clock path up to the nearest delay buffer that the tree stage
+put in (``clk_delay_*``) and moves the cell that this buffer drives onto the buffer's input, over as
+few buffers of the chain as bring the branch's latest port register inside the bound without taking
+its earliest out of it, and removes a buffer left without load. It then notes each port register's
+clock latency, each lane's offset from the mean (its clk pin's arrival plus the insertion of the
+lane's fast view) and each endpoint's hold slack under 40 ps. Sizing those delay buffers up instead
+moved the branch 12 ps at SS but about 2 ps at FF. The repair session at the slow corner makes the
+survey's moves again and then:
 
+* balances the lanes: a lane earlier than the top's mean by more than 22 ps gets BUFx2 in front of
+  the buffer that drives its clk pin, one at a time, until it is not, while the fast corner's
+  estimate (the survey's offset plus the added delay times the ratio of the corners' means) stays
+  inside 30 ps. The lanes are not brought to the mean: a lane's later clock takes setup slack from
+  its outputs (the path from a lane's ``scan_out`` to the top's ``scan_out`` missed by 14.3 ps at SS
+  on a trial that brought them within 8 ps of the mean);
 * balances the port registers: each leaf net that has a port register earlier than the clock's
-  mean by more than 40.45 ps (45.45 ps less 5 ps) gets a BUFx2 between its driver and its registers,
-  LVT or RVT, whichever first brings the leaf's earliest register inside that bound, with its latest
-  held inside it after the mean at SS and, scaled by the ratio of the corners' means, at FF;
-* repairs slew and capacitance with scan_en free (``repair_design``, 15% margin);
-* puts delay buffers (BUFx2 RVT) in front of the data pin of each register endpoint under 5 ps of
-  hold slack at SS, or estimated under it at FF (the survey's slack plus the change at SS since the
-  start of the session, times the ratio of the corners' mean latencies), until it reaches 5 ps at
-  both, taking a buffer out again where it would leave less than 15 ps of setup slack at SS. A global
-  hold margin at SS cannot stand in for FF here: the collector registers behind ``stamp_ready[0]``
-  missed hold by up to 4 ps at FF with over 35 ps to spare at SS, since their clock comes late only
-  at FF;
+  mean by more than 25 ps gets a BUFx3 between its driver and its registers, LVT or RVT, or a short
+  chain of them, whichever first brings the leaf's earliest register inside that bound, with its
+  latest held inside it after the mean at SS and, scaled by the ratio of the corners' means, at FF
+  (BUFx3 rather than BUFx2, since a BUFx2 on a leaf 55 um wide gave 66.9 ps of clock pin slew at TT);
+* sizes up, a step at a time, the driver of each routed leaf with a clock pin over 85 ps of slew at
+  SS (about 57 ps at TT);
+* repairs slew and capacitance with scan_en free (``repair_design``, 15% margin). The nets that the
+  resizer makes have no parasitics in this session, so it times its own long-wire buffers with no
+  wire; a larger margin made more of them (10 pins over the limit after the route with 25%, 3 with
+  15%), and estimating every net from placement before reading the SPEF again stops the session
+  (EST-0104);
+* puts delay buffers (BUFx2 RVT) in front of the data pin of each register endpoint, and of each
+  lane input, under 5 ps of hold slack at SS or estimated under it at FF (the survey's slack plus
+  the change at SS since the start of the session, times the ratio of the corners' mean latencies),
+  until it reaches 5 ps at both, taking a buffer out again where it would leave less than 15 ps of
+  setup slack at SS. A global hold margin at SS cannot stand in for FF here: the collector registers
+  behind ``stamp_ready[0]`` missed hold by up to 4 ps at FF with over 35 ps to spare at SS, since
+  their clock comes late only at FF;
 * repairs setup (``repair_timing``).
 
 Only the new and resized cells move, with two sites of padding. Their nets are routed again
@@ -510,12 +530,17 @@ wires of nets that it does not route again, and it had stopped once on a pin wit
 (DRT-1231). If the route stops on such a pin, that net's wires are removed and the route runs
 again, up to four times in all.
 
-On the sixth run's layout (the seventh run, runs/top-closure.rst) the routed ECO and the threshold
-ECO after it took hold at FF from -11.0 ps to +1.3 ps, slew at SS from 28 pins to 3 and the port
-registers' skew at SS from 57.2 ps to 40.4 ps, in sign-off. Open after them: the port registers'
-skew at FF, 46.1 ps, where the collector of column 0 comes late behind its clock gate and the delay
-buffers ahead of it, and 66.9 ps of clock pin slew at TT behind the ECO's own BUFx2 on a leaf whose
-registers lie 55 um apart.
+On the sixth run's layout (the seventh run, runs/top-closure.rst) the first version of the routed ECO
+(sign-off's 45.45 ps for the port registers, no late branch moved, no lane balance, BUFx2 on early
+leaves) and the threshold ECO after it took hold at FF from -11.0 ps to +1.3 ps, slew at SS from 28
+pins to 3 and the port registers' skew at SS from 57.2 ps to 40.4 ps, in sign-off; left open were the
+port registers' skew at FF, 46.1 ps, where the collector of column 0 comes late behind its clock gate
+and the delay buffers ahead of it, and 66.9 ps of clock pin slew at TT behind the ECO's own BUFx2 on a
+leaf whose registers lie 55 um apart. A trial of the present version on the same layout (with the
+lanes brought to the mean and a 25% slew margin) passed sign-off's clocks check in full (port
+register skew 27.9 ps at SS, 18.5 ps at TT, 26.1 ps at FF; clock pin slew 53.7 ps at TT) and the
+project's clock tree check at the top, with hold met everywhere; it missed setup at SS on one lane
+output path and slew on 10 pins.
 
 Crossing between top and lane
 -----------------------------

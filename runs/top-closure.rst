@@ -559,3 +559,56 @@ clk to ``stamp_data[38]`` where the lane's netlist gives 157.6 ps, so the view i
 on the lane's outputs (the same at SS on ``scan_out``: 448.6 ps against 453.7 ps). Its cause in the
 view writer has not been found; it is listed as a weakness of the hierarchical timing.
 
+
+Eighth run trial: late branches, the plan's 30 ps and the lanes' balance
+------------------------------------------------------------------------
+
+The third trial showed that sizing delay buffers moves a branch at SS but hardly at FF. The routed
+ECO was extended and run, as a trial, on a copy of the sixth run's layout after its first threshold
+ECO (the database that ``make signoff`` hands the routed ECO), with the script of the working tree:
+
+* in the survey at FF, each late port register's branch moved over the nearest delay buffers that the
+  tree stage put above it (``clk_delay_*``), as few as bring it inside the bound, and those left
+  without load removed; the repair session makes the same moves first;
+* the port registers balanced to the plan's 30 ps (bound 25 ps) instead of sign-off's 45.45 ps,
+  with BUFx3 instead of BUFx2 on early leaves;
+* each lane brought towards the top's mean by BUFx2 in front of the buffer that drives its clk pin;
+* hold buffers in front of lane inputs as well as register data pins; slew margin 25%.
+
+A first version with sign-off's 45.45 ps (two moves: ``clk_tap_1_south`` over
+``clk_delay_clk_tap_1_south_2_1`` and the clock gate of column 0's collector over one of its four delay
+buffers; estimated FF skew 44.6 -> 34.6 ps) was stopped in its detailed route for the version with the
+plan's bound. That one's survey and repair::
+
+   survey (FF)   port registers 438.8..512.4 ps, mean 467.8 ps (skew 44.6 ps)
+                 clk_tap_1_south/A over 2 delay buffers (12.9 and 9.8 ps removed), 10 port registers
+                 g_column[0].u_collector/u_link_gate/u_icg/CLK over 2 (11.9, 9.8 ps), 72 port registers
+                 -> 438.8..492.6 ps (28.8 ps)
+   repair (SS)   lanes -38.2..-54.5 ps from the mean 725.1 ps -> -8.2..+7.9 ps, 2 or 3 BUFx2 each
+                 port registers 668.2..750.6 ps -> 700.6..750.6 ps (25.4 ps), 51 leaves with a BUFx3
+                 (one or two), hold 47 buffers, setup 0.0 ps before routing; 338 new or resized cells
+
+Its detailed route of the whole top ended with 0 violations (18,465 -> 2,382 -> 1,444 -> 46 -> 7 -> 0;
+about 50 minutes at 12 threads beside other runs; a first attempt was stopped by the machine running
+out of memory with a second route beside it). After the final report and the threshold ECO (12 cells
+to RVT for hold, 16 to LVT for setup; setup at SS stayed at -13.4 ps on one endpoint), sign-off of the
+trial layout, slack, clocks and electrical only (``signoff run --only slack,clocks,electrical``, into a
+folder of its own):
+
+   clocks      every item passes: port register skew 27.9 ps at SS, 18.5 ps at TT, 26.1 ps at FF
+               (45.45 ps allowed; 0 of 1,027 over), clock pin slew 53.7 ps at TT (60 ps); the check
+               fails only on its pending row, which nothing fails under
+   slack       hold met everywhere (+6.6 ps at SS, +0.6 ps at FF); setup met except
+               output_setup/func/SS -14.3 ps, g_column[6].u_lane/scan_out[1] to scan_out[13]
+   electrical  10 pins over 320 ps at SS (worst wire7558/A 474.6 ps, wire7610/A 406.3 ps), 6 at TT,
+               2 at FF: inputs of the resizer's long-wire buffers, whose nets the session timed with no
+               wire, since the nets that the stage makes had no parasitics
+
+The project's clock tree check on the trial layout: the lanes at -6.6 to +14.2 ps from the top's mean
+of 718.7 ps (limit 30 ps) and the port registers within 27.6 ps of it (0 of 1,028 over 30 ps) pass;
+the lane's own skew, 49.9 ps, still fails. The lanes' later clock is what costs ``scan_out[13]`` its
+setup (the path starts at the lane's scan_out; +15.7 ps on the seventh run). The stage now aims
+the lanes at 22 ps from the mean rather than at the mean. Estimating every net's parasitics from
+placement and then reading the routed SPEF again, to give the new nets a wire, stopped a dry run of
+the repair at its first inserted buffer (``[ERROR EST-0104] inconsistent parasitics state``), so the
+slew margin went back to the seventh run's 15%.

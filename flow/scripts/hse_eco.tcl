@@ -19,6 +19,22 @@
 # gets a buffer between its driver and its registers, or a short chain of them, chosen so that its
 # earliest register reaches that bound and its latest stays inside the same bound after the mean,
 # at the slow corner and, scaled by the ratio of the corners' means, at the fast one.
+# ECO_PORT_SKEW_PS is the plan's 30 ps for every top port register (Kimono-HSE architecture,
+# clocks; design review R6), inside sign-off's 45.45 ps; with 45.45 ps the seventh run left 531
+# port registers more than 30 ps from the mean.
+#
+# Late branches. Port registers later than the mean by more than that bound at the fast corner
+# (on the seventh run sign-off found the collector of column 0, behind its clock gate, 46.1 ps after
+# the mean of 463.6 ps at FF against 45.45 ps, while it passed at SS) are brought forward in the
+# survey, where the fast corner is loaded: above each such register the clock path is walked up to
+# the nearest of the delay buffers that clock tree synthesis put in for latency balance
+# (clk_delay_*), and the cell that this buffer drives is moved onto the buffer's input, over as few
+# buffers of the chain as bring the branch's latest port register inside the bound without taking
+# its earliest out of it; a buffer left without load is removed. The survey lists these moves and
+# the repair step makes them again before anything else, at the slow corner, where the clock balance
+# below catches any leaf that they leave early. (A trial that sized those delay buffers up instead,
+# BUFx2 to BUFx12f, moved the branch 12 ps at SS and 2 ps at FF.) The moved pins keep the routed
+# parasitics of their new net without a wire of their own until the route.
 #
 # Slew and capacitance are repaired by repair_design with scan_en free (the resizer leaves nets that
 # case analysis holds constant alone, and the scan enable nets cross the die). Hold is repaired by
@@ -48,7 +64,7 @@ proc ::eco_setting {name default} {
   }
   return $default
 }
-set port_skew [::eco_setting ECO_PORT_SKEW_PS 45.45]
+set port_skew [::eco_setting ECO_PORT_SKEW_PS 30.0]
 set skew_margin [::eco_setting ECO_SKEW_MARGIN 5.0]
 set hold_aim [::eco_setting ECO_HOLD_AIM 5.0]
 set survey_hold [::eco_setting ECO_SURVEY_HOLD 40.0]
@@ -123,13 +139,256 @@ proc ::eco_report_skew {when} {
   return [list $latencies $mean]
 }
 
+# ---- clock paths and late branches ----
+set bound [expr {$port_skew - $skew_margin}]
+
+# the clock input of a cell on a clock path: a clock gate's CLK, a buffer's or inverter's only input
+proc ::eco_clock_input {inst} {
+  set inputs {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    foreach pin $inputs {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        return $pin
+      }
+    }
+    return ""
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+proc ::eco_net_driver {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return [$pin instance]
+    }
+  }
+  return ""
+}
+proc ::eco_load_count {net} {
+  set count 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "output"} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [get_ports -quiet -of_objects $net]]}]
+}
+# the clock path above a pin, from the pin up: {load_pin driving_instance} at each net
+proc ::eco_clock_path {pin} {
+  set path {}
+  for {set i 0} {$i < 40 && $pin ne ""} {incr i} {
+    set inst [::eco_net_driver [get_nets -of_objects $pin]]
+    if {$inst eq ""} {
+      break
+    }
+    lappend path [list $pin $inst]
+    set pin [::eco_clock_input $inst]
+  }
+  return $path
+}
+proc ::eco_is_delay {inst} {
+  return [string match clk_delay_* [get_full_name $inst]]
+}
+proc ::eco_mid_arrival {pin} {
+  set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [lindex [dict get $corners clk] 1]]
+}
+# the lane's clock insertion at a corner, midway between the clock tree paths of its timing view
+proc ::eco_lane_insertion {corner} {
+  set file $::env(LANE_VIEWS)/hse_lane_$corner.lib
+  set channel [open $file]
+  set view [read $channel]
+  close $channel
+  set start [string first {pin("clk")} $view]
+  set clock_pin [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
+  set pattern {_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
+  if {![regexp {time_unit\s*:\s*"1ps"} $view] || $start < 0
+      || ![regexp min$pattern $clock_pin -> early] || ![regexp max$pattern $clock_pin -> late]} {
+    error "eco: the lane view $file gives no clock tree path at clk in ps"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+# each lane's mean register arrival, its clk pin's arrival plus the view's insertion, less the
+# top's mean: {clk_pin offset_ps}
+proc ::eco_lane_offset {pin insertion mean} {
+  sta::worst_slack_cmd max
+  return [expr {[::eco_mid_arrival $pin] + $insertion - $mean}]
+}
+proc ::eco_lane_offsets {corner mean} {
+  set insertion [::eco_lane_insertion $corner]
+  set found {}
+  foreach lane [get_cells -quiet -filter "ref_name == hse_lane" *] {
+    set pin [get_pins -of_objects $lane -filter "lib_pin_name == clk"]
+    lappend found [list $pin [::eco_lane_offset $pin $insertion $mean]]
+  }
+  if {[llength $found] == 0} {
+    error "eco: no hse_lane instance found"
+  }
+  return $found
+}
+proc ::eco_find_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  if {[llength $pin] != 1} {
+    error "eco: pin $name is not in the design"
+  }
+  return $pin
+}
+# moves a pin that a delay buffer drives onto the input of the count-th delay buffer above it, then
+# removes every delay buffer of that chain left without load; returns the removed buffers' names
+proc ::eco_skip_delays {pin count} {
+  set net [get_nets -of_objects $pin]
+  set target $net
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [::eco_net_driver $target]
+    if {$inst eq "" || ![::eco_is_delay $inst]} {
+      error "eco: [get_full_name $pin] has no delay buffer [expr {$i + 1}] above it"
+    }
+    set target [get_nets -of_objects [::eco_clock_input $inst]]
+  }
+  disconnect_pin $net $pin
+  connect_pin $target $pin
+  set removed {}
+  while {[::eco_load_count $net] == 0} {
+    set inst [::eco_net_driver $net]
+    if {$inst eq "" || ![::eco_is_delay $inst]} {
+      break
+    }
+    set above [get_nets -of_objects [::eco_clock_input $inst]]
+    lappend removed [get_full_name $inst]
+    delete_instance $inst
+    delete_net $net
+    set net $above
+  }
+  return $removed
+}
+
+if {$step eq "repair"} {
+  # the survey: the fast corner's latencies, hold endpoints and the moves of late branches
+  if {![file exists $survey_file]} {
+    error "eco repair needs the fast corner's survey, $survey_file"
+  }
+  set fast_latency [dict create]
+  set fast_hold [dict create]
+  set fast_mean ""
+  set fast_lane [dict create]
+  set skips {}
+  set channel [open $survey_file]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    switch -- [lindex $line 0] {
+      mean {set fast_mean [lindex $line 2]}
+      latency {dict set fast_latency [lindex $line 1] [lindex $line 2]}
+      hold {dict set fast_hold [lindex $line 1] [lindex $line 2]}
+      skip {lappend skips [lrange $line 1 2]}
+      lane {dict set fast_lane [lindex $line 1] [lindex $line 2]}
+      default {error "eco survey line not understood: $line"}
+    }
+  }
+  close $channel
+  if {$fast_mean eq "" || [dict size $fast_latency] == 0} {
+    error "eco survey $survey_file holds no clock latencies"
+  }
+  # the global router follows every change from here on
+  remove_fillers
+  global_route -start_incremental
+  foreach skip $skips {
+    lassign $skip name count
+    set removed [::eco_skip_delays [::eco_find_pin $name] $count]
+    puts "eco late: $name moved over $count delay buffers, removed: [join $removed {, }]"
+  }
+}
+
 ::eco_figures before
 lassign [::eco_report_skew before] latencies mean
 
 if {$step eq "survey"} {
+  # late branches: the cell under the nearest delay buffer above each late port register, the
+  # chain of delay buffers above that cell with each one's delay, and the port registers below it
+  set branches [dict create]
+  dict for {name latency} $latencies {
+    if {$latency <= $mean + $bound} {
+      continue
+    }
+    set path [::eco_clock_path $::eco_pin($name)]
+    set at -1
+    for {set i 0} {$i < [llength $path]} {incr i} {
+      if {[::eco_is_delay [lindex $path $i 1]]} {
+        set at $i
+        break
+      }
+    }
+    if {$at < 0} {
+      utl::warn FLW 757 "eco late: $name is [format %.1f [expr {$latency - $mean}]] ps after the mean at the fast corner with no delay buffer above it"
+      continue
+    }
+    set pin [lindex $path $at 0]
+    set key [get_full_name $pin]
+    if {[dict exists $branches $key]} {
+      continue
+    }
+    set delays {}
+    foreach step [lrange $path $at end] {
+      set inst [lindex $step 1]
+      if {![::eco_is_delay $inst]} {
+        break
+      }
+      set out [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+      lappend delays [expr {[::eco_mid_arrival $out] - [::eco_mid_arrival [::eco_clock_input $inst]]}]
+    }
+    dict set branches $key [list $pin $delays]
+  }
+  set below [dict create]
+  dict for {name latency} $latencies {
+    foreach step [::eco_clock_path $::eco_pin($name)] {
+      set key [get_full_name [lindex $step 0]]
+      if {[dict exists $branches $key]} {
+        dict lappend below $key $latency
+      }
+    }
+  }
+  set skips {}
+  dict for {key branch} $branches {
+    lassign $branch pin delays
+    set low [tcl::mathfunc::min {*}[dict get $below $key]]
+    set high [tcl::mathfunc::max {*}[dict get $below $key]]
+    set shift 0.0
+    set count 0
+    foreach delay $delays {
+      if {$high - $shift <= $mean + $bound} {
+        break
+      }
+      set shift [expr {$shift + $delay}]
+      incr count
+    }
+    set note [format "eco late: %s, %d port registers at %.1f..%.1f ps at the fast corner (mean %.1f, bound %.1f), %d delay buffers above it (%s ps)"       $key [llength [dict get $below $key]] $low $high $mean $bound [llength $delays]       [join [lmap delay $delays {format %.1f $delay}] " "]]
+    if {$high - $shift > $mean + $bound || $low - $shift < $mean - $bound} {
+      utl::warn FLW 758 "$note: no number of them brings the branch inside the bound, left as it is"
+      continue
+    }
+    set removed [::eco_skip_delays $pin $count]
+    lappend skips [list $key $count]
+    puts "$note: moved over $count, estimated [format %.1f..%.1f [expr {$low - $shift}] [expr {$high - $shift}]] ps, removed: [join $removed {, }]"
+  }
+  if {[llength $skips]} {
+    lassign [::eco_report_skew "after the moves of late branches"] latencies mean
+  }
+
   set channel [open $survey_file w]
   puts $channel "# written by flow/scripts/hse_eco.tcl (ECO_STEP=survey) on 6_final.odb at the fast corner"
+  foreach skip $skips {
+    puts $channel "skip $skip"
+  }
   puts $channel [format "mean clk %.2f" $mean]
+  foreach lane [::eco_lane_offsets $corner $mean] {
+    lassign $lane pin offset
+    puts $channel [format "lane %s %.2f" [get_full_name $pin] $offset]
+  }
   dict for {pin latency} $latencies {
     puts $channel [format "latency %s %.2f" $pin $latency]
   }
@@ -145,28 +404,6 @@ if {$step eq "survey"} {
 }
 
 # ---- repair step, slow corner ----
-if {![file exists $survey_file]} {
-  error "eco repair needs the fast corner's survey, $survey_file"
-}
-set fast_latency [dict create]
-set fast_hold [dict create]
-set fast_mean ""
-set channel [open $survey_file]
-foreach line [split [read $channel] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  switch -- [lindex $line 0] {
-    mean {set fast_mean [lindex $line 2]}
-    latency {dict set fast_latency [lindex $line 1] [lindex $line 2]}
-    hold {dict set fast_hold [lindex $line 1] [lindex $line 2]}
-    default {error "eco survey line not understood: $line"}
-  }
-}
-close $channel
-if {$fast_mean eq "" || [dict size $fast_latency] == 0} {
-  error "eco survey $survey_file holds no clock latencies"
-}
 
 # the slow corner's hold slack, before any change, of each endpoint that the survey lists
 proc ::eco_slack {pin side} {
@@ -176,9 +413,17 @@ proc ::eco_slack {pin side} {
   }
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
+# register data pins and the lanes' inputs, whose hold checks lie in the lane's timing view
 set data_pins [dict create]
 foreach pin [all_registers -data_pins] {
   dict set data_pins [get_full_name $pin] $pin
+}
+foreach lane [get_cells -quiet -filter "ref_name == hse_lane" *] {
+  foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {clk scan_en}} {
+      dict set data_pins [get_full_name $pin] $pin
+    }
+  }
 }
 set slow_before [dict create]
 dict for {name slack} $fast_hold {
@@ -193,11 +438,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-remove_fillers
-global_route -start_incremental
-
 # ---- clock balance of the port registers ----
-set bound [expr {$port_skew - $skew_margin}]
 set ratio [expr {$fast_mean / $mean}]
 set early_nets [dict create]
 dict for {pin latency} $latencies {
@@ -228,7 +469,9 @@ proc ::eco_location {pins} {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    # a lane's pin lies on the lane's edge, far from the lane's middle
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [expr {[[$inst getMaster] isBlock] ? [[sta::sta_to_db_pin $pin] getBBox] : [$inst getBBox]}]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
@@ -236,7 +479,11 @@ proc ::eco_location {pins} {
   return [list [expr {$x / [llength $pins] / $unit}] [expr {$y / [llength $pins] / $unit}]]
 }
 
-set skew_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# BUFx3, not BUFx2: the new buffer drives the whole leaf, and on the seventh run a BUFx2 on a leaf
+# whose registers lie up to 55 um apart gave their clock pins 95.7 ps at SS and 66.9 ps at TT, over
+# the 60 ps limit there (a BUFx3 in its place, on the same wires, 69.3 ps at SS). The new nets have
+# no parasitics in this session, so the clock slew check below cannot see them.
+set skew_buffers {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
 dict for {net_name net} $early_nets {
   set loads {}
   foreach pin [get_pins -of_objects $net] {
@@ -274,11 +521,114 @@ dict for {net_name net} $early_nets {
     utl::warn FLW 752 "eco skew: $net_name now ends beyond the bound after the mean"
   }
 }
+
+# ---- lane balance ----
+# Each lane's registers arrive at its clk pin's arrival plus the insertion of its timing view; the
+# plan balances the top's own flops to that. On the sixth and seventh runs the lanes arrived 38 to
+# 55 ps before the top's mean at SS (the own clock tree check's limit is 30 ps), since the clock
+# tree's balance step measured arrivals with both corners loaded. A lane earlier than the mean by
+# more than ECO_LANE_AIM gets BUFx2 in front of the buffer that drives its clk pin, one at a time,
+# until it is not, while the fast corner's estimate (the survey's offset plus the added delay times
+# the ratio of the corners' means) stays inside ECO_LANE_BALANCE_PS. The aim, 22 ps, leaves the lanes
+# inside the plan's 30 ps without bringing them to the mean: a lane's later clock takes setup slack
+# from its outputs, and on the trial that brought them to within 8 ps of the mean the path from
+# g_column[6].u_lane/scan_out[1] to scan_out[13] missed setup at SS by 14.3 ps after the route.
+set lane_aim [::eco_setting ECO_LANE_AIM 22.0]
+set lane_bound [::eco_setting ECO_LANE_BALANCE_PS 30.0]
+set lane_buffer BUFx2_ASAP7_75t_L
+set lane_insertion [::eco_lane_insertion $corner]
+foreach lane [::eco_lane_offsets $corner $mean] {
+  lassign $lane pin offset
+  set name [get_full_name $pin]
+  if {![dict exists $fast_lane $name]} {
+    error "eco: the survey gives no fast corner offset for $name"
+  }
+  set fast_offset [dict get $fast_lane $name]
+  set start $offset
+  set count 0
+  set step 15.0
+  if {$offset < -$lane_aim} {
+    set input [::eco_clock_input [::eco_net_driver [get_nets -of_objects $pin]]]
+    while {$count < 4 && $offset < -$lane_aim
+           && $fast_offset + ($offset - $start + $step) * $ratio <= $lane_bound} {
+      ::eco_insert $lane_buffer [list $input] [::eco_location [list $input]] eco_lane
+      set before_step $offset
+      set offset [::eco_lane_offset $pin $lane_insertion $mean]
+      set step [expr {$offset - $before_step}]
+      incr count
+    }
+  }
+  puts [format "eco lane: %s, %+.1f -> %+.1f ps from the mean at the slow corner, about %+.1f -> %+.1f ps at the fast, by %d buffers" \
+    $name $start $offset $fast_offset [expr {$fast_offset + ($offset - $start) * $ratio}] $count]
+}
+
+# Clock pin slew on the routed leaves. The driver of each net with a register clock pin over
+# ECO_CLOCK_SLEW_SS at the slow corner (85 ps; on the seventh run's leaf above, 95.7 ps at SS was
+# 63.9 ps at TT, so 85 ps is about 57 ps at TT) is sized up a step at a time, at its own threshold,
+# until none is. The leaves of the buffers added above are not seen here (no parasitics yet).
+set clock_slew_limit [::eco_setting ECO_CLOCK_SLEW_SS 85.0]
+proc ::eco_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+proc ::eco_worst_clock_slew {net} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin is_register_clock]} {
+      set worst [expr {max($worst, [::eco_pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+set slow_leaves [dict create]
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock_pins] {
+  if {[::eco_pin_slew $pin] > $clock_slew_limit} {
+    set net [get_nets -of_objects $pin]
+    dict set slow_leaves [get_full_name $net] $net
+  }
+}
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+dict for {net_name net} $slow_leaves {
+  set driver [::eco_net_driver $net]
+  set from [expr {$driver eq "" ? "" : [get_property $driver ref_name]}]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([LR])$} $from -> size threshold]
+      || [lsearch -exact $buffer_steps $size] < 0} {
+    utl::warn FLW 755 "eco clock slew: $net_name is driven by [expr {$from eq "" ? "no cell" : $from}], not a buffer of the size steps; left as it is"
+    continue
+  }
+  set slew [::eco_worst_clock_slew $net]
+  set at [lsearch -exact $buffer_steps $size]
+  while {$slew > $clock_slew_limit && $at < [llength $buffer_steps] - 1} {
+    incr at
+    replace_cell $driver [lindex [get_lib_cells */[lindex $buffer_steps $at]_ASAP7_75t_$threshold] 0]
+    set slew [::eco_worst_clock_slew $net]
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin is_register_clock]} {
+      lappend loads $pin
+    }
+  }
+  lassign [::eco_span $loads] low high
+  puts [format "eco clock slew: %s, %d registers, %s -> %s, worst clock pin slew %.1f ps, latency %.1f..%.1f ps at the slow corner (mean %.1f, bound %.1f)" \
+    $net_name [llength $loads] $from [get_property $driver ref_name] $slew $low $high $mean $bound]
+  if {$slew > $clock_slew_limit} {
+    utl::warn FLW 756 "eco clock slew: $net_name is still over $clock_slew_limit ps at the largest buffer"
+  }
+}
 ::eco_report_skew "after clock balance"
 
 # ---- slew and capacitance ----
+# The nets that the resizer makes have no parasitics in this session (the routed SPEF does not know
+# them), so it times its own long-wire buffers with no wire: on the seventh run, with a 15% margin,
+# sign-off found 3 pins over the limit after the route (u_feeder/_4160_/Y at 337.2 ps), and on a
+# trial with 25% it found 10, the inputs of such buffers (wire7558/A at 474.6 ps). Estimating every
+# net from placement and reading the SPEF again stops the session (EST-0104, inconsistent parasitics
+# state, at the first buffer inserted after it). The margin stays at 15%.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_design -slew_margin [::eco_setting ECO_SLEW_MARGIN 15] -cap_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # ---- hold ----
@@ -298,7 +648,7 @@ dict for {name slack} $fast_hold {
   if {![dict exists $data_pins $name]} {
     # output ports and clock gate enables: the threshold ECO and sign-off judge them
     if {$slack < $hold_aim} {
-      utl::warn FLW 753 "eco hold: endpoint $name, [format %.1f $slack] ps at the fast corner, is no register data pin, left to the threshold ECO"
+      utl::warn FLW 753 "eco hold: endpoint $name, [format %.1f $slack] ps at the fast corner, is neither a register data pin nor a lane input, left to the threshold ECO"
     }
     incr others
     continue
@@ -313,12 +663,12 @@ dict for {name slack} $fast_hold {
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_aim] {
   set name [get_full_name [$path_end pin]]
   if {![dict exists $data_pins $name]} {
-    utl::warn FLW 754 "eco hold: endpoint $name is no register data pin, left to the threshold ECO"
+    utl::warn FLW 754 "eco hold: endpoint $name is neither a register data pin nor a lane input, left to the threshold ECO"
     continue
   }
   dict set endpoints $name [dict get $data_pins $name]
 }
-puts "eco hold: [dict size $endpoints] register endpoints to repair; $others endpoints of the survey are no register data pins"
+puts "eco hold: [dict size $endpoints] register and lane endpoints to repair; $others endpoints of the survey are neither register data pins nor lane inputs"
 set hold_buffers 0
 dict for {name pin} $endpoints {
   set slow_start [::eco_slack $pin min]
