@@ -30,9 +30,19 @@ runs/top-closure.rst has the record. The seventh run was built stage by stage, e
 the committed scripts of its time and from the stage before it (the fifth run's synthesis to global
 route, the sixth run's hold stage, route and first threshold ECO, then the routed ECO and the second
 threshold ECO), in the order that `make signoff` now runs them; one `make signoff` from a clean
-checkout has not been run end to end. A trial pass of the routed ECO on this layout that also sizes
-up the clock delay buffers above the late leaves (not in the flow) passed slack, electrical and the
-clock pin slew in a partial sign-off and left the port skew at FF at 45.9 ps (runs/top-closure.rst).
+checkout has not been run end to end.
+
+Since the seventh run the routed ECO (efea5cc) moves late clock branches over the tree's delay
+buffers, balances the top's port registers to the plan's 30 ps and brings the lanes within 22 ps of
+the top's mean. A trial of it on the sixth run's layout, with the lanes brought to the mean and a
+25% slew margin, passed sign-off's clocks check in full (port register skew 27.9 ps at SS, 18.5 ps at
+TT, 26.1 ps at FF; clock pin slew 53.7 ps at TT) and the project's clock tree check at the top (lanes
+-6.6 to +14.2 ps from the mean, port registers within 27.6 ps), with hold met everywhere; it missed
+setup at SS on the path from lane 6's scan_out to the top's scan_out[13] (-14.3 ps) and slew on 10
+pins, after which the lanes' aim and the slew margin were set as committed (runs/top-closure.rst).
+The committed version has been run up to its repair, not through its route. The lane's clock skew
+was brought to 36.6 ps by a trial of a clock balance in the lane's ECO, which broke the lane's hold
+at FF (-8.8 ps) and setup at SS (-6.7 ps) and was not taken into the flow (runs/lane-routing.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
