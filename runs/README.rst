@@ -231,6 +231,28 @@ area of the level (macros and lanes left out).
      - 0
      - 8,445.9 (sign-off)
      - top-closure.rst, signoff.csv
+   * - top, trial: routed ECO with late branches moved, the plan's 30 ps, lanes to the mean, 25% slew margin, on the sixth run's layout
+     - hse
+     - RTL e04be64, routed ECO of the working tree before efea5cc
+     - GDS and partial sign-off (slack, clocks, electrical)
+     - -14.3 (sign-off, scan_out[13])
+     - -0.014 (sign-off)
+     - +6.6 (sign-off, SS), +0.6 (FF)
+     - 0
+     - 0
+     - n/a
+     - top-closure.rst
+   * - lane, trial: clock balance in the lane's ECO
+     - hse_lane
+     - lane of 3d34c49, trial script not committed
+     - GDS (own checks only)
+     - -6.7 (own sta, SS)
+     - n/a
+     - -8.8 (own sta, FF)
+     - 0
+     - 0
+     - n/a
+     - lane-routing.rst
 
 Records:
 
@@ -246,5 +268,6 @@ Records:
 - top-routing.rst: the lanes moved onto the M5 track grid for pin access, the first detailed route,
   which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
 - top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
-  fourth to seventh runs to GDS and their sign-off, and the routed ECO stage.
+  fourth to seventh runs to GDS and their sign-off, the routed ECO stage and its trials, and the
+  corrected flat timing.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.
