@@ -15,7 +15,7 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-flat signoff-own signoff-hse_lane signoff-hse handoff check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
+.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-flat signoff-own signoff-hse_lane signoff-hse handoff check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
 
 include flow/hse/hse.mk
 include flow/sims.mk
@@ -42,6 +42,22 @@ lane-eco:
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/lane_eco.tcl \
 	  > $(LANE_BUILD)/logs/6_eco.log
 	$(LANE_FLOW) do-6_report do-gds
+
+# threshold-swap ECO of the routed lane (hse_vt_eco.tcl, between the lane's SLVT and LVT twins),
+# one corner a session, then its final report and GDS again; its checksum of 6_final.odb keeps it
+# from running twice on one layout
+lane_vt_eco = cd $(FLOW_HOME) && . $(LANE_BUILD)/objects/vars.sh && VT_ECO_STEP=$(1) CORNERS=$(2) \
+	VT_FAST=SL VT_SLOW=L VT_SETUP_AIM=10 openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/hse_vt_eco.tcl \
+	> $(LANE_BUILD)/logs/6_vt_eco_$(1).log
+
+lane-vt-eco:
+	if ! (cd $(LANE_BUILD)/results && md5sum --status -c 6_vt_eco.md5 2>/dev/null); then \
+	  $(LANE_FLOW) vars && \
+	  ($(call lane_vt_eco,hold_paths,fast)) && ($(call lane_vt_eco,swap,slow)) && \
+	  ($(call lane_vt_eco,check,fast)) && \
+	  $(LANE_FLOW) do-6_report do-gds && \
+	  (cd $(LANE_BUILD)/results && md5sum 6_final.odb > 6_vt_eco.md5); \
+	fi
 
 lane-clean:
 	rm -rf $(LANE_BUILD)
@@ -119,6 +135,7 @@ signoff:
 signoff-build:
 	$(MAKE) lane-final
 	$(MAKE) lane-eco
+	$(MAKE) lane-vt-eco
 	$(MAKE) lane-views
 	$(MAKE) hse-final
 	$(MAKE) hse-vt-eco

@@ -221,3 +221,24 @@ The gate moved 33 ps where about 9 ps would have brought the skew inside the bou
 must be chosen by its effect on hold at FF and setup at SS as well, which needs the fast corner's
 survey and hold buffers that the top's routed ECO has, and so a route of the whole lane. The lane's
 tree and ECO stay as they were; the skew stays open at 49.9 ps.
+
+Rebuilt from a clean checkout, and the lane's threshold ECO
+===========================================================
+
+``make signoff`` from a clean checkout of d910cbc rebuilt the lane with the committed flow (the
+routed lane and its slew ECO; the ECO resized other drivers than on the earlier build, for example
+``u_depth_plane/_10341_`` INVx1 to INVx2). Its sign-off (``signoff run signoff/hse_lane.toml``, into a
+folder of its own, on that checkout) failed slack: ``setup/func/SS -2.65 ps, coef_valid to
+record_high[129]; 4 of 7553 endpoints miss``, with 25 checks passing; the lane signed off before had
+been built by an earlier flow and passed at +5.5 ps. The flow's own session times the same lane at
++3.5 ps at SS, so the two disagree by about 6 ps on these input paths.
+
+The threshold ECO of the top (``hse_vt_eco.tcl``) now takes its two thresholds from the environment,
+and ``make lane-vt-eco`` runs it on the routed lane between SLVT and LVT, with setup repaired up to
+10 ps (``VT_SETUP_AIM``) for that disagreement; ``make signoff`` runs it after the lane's slew ECO and
+before its timing views. On a copy of the rebuilt lane: no hold path to repair at FF, 40 cells to
+SLVT at SS, setup in the flow's session from +3.5 ps to +18.6 ps, hold +28.0 ps at SS and +12.2 ps
+at FF. Sign-off of that copy (on a checkout whose ``build/hse_lane`` is the copy): SIGNOFF PASS, 26
+checks (the lock not compared, since that checkout has no copy of the locked limits beside it), setup
++12.5 ps at SS (coef_valid to record_high[130]), +81.1 ps at TT, +109.9 ps at FF; hold +30.9 ps at
+SS, +23.7 ps at TT, +12.2 ps at FF.

@@ -1,6 +1,8 @@
-# Threshold-swap ECO of the routed top: the last setup and hold misses are repaired by changing
-# cells between their RVT and LVT twins only, which in the kit's LEF share the outline and every
-# pin shape, so the placement and the routing stand as they are and no detailed route is needed.
+# Threshold-swap ECO of the routed top, and of the routed lane (make lane-vt-eco): the last setup and
+# hold misses are repaired by changing cells between their twins at two thresholds only (RVT and LVT
+# at the top, LVT and SLVT in the lane: VT_SLOW and VT_FAST), which in the kit's LEF share the outline
+# and every pin shape, so the placement and the routing stand as they are and no detailed route is
+# needed.
 # (The ECO that buffers and resizes, hse_eco.tcl, must route again, and on the fourth run its
 # detailed route stopped twice on a pin without access point, DRT-1231.)
 #
@@ -34,6 +36,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set hold_list $::env(RESULTS_DIR)/vt_eco_hold.txt
+# the faster and the slower threshold between which cells are swapped: LVT and RVT at the top, SLVT
+# and LVT in the lane, whose libraries are LVT and SLVT
+set ::vt_fast [expr {[info exists ::env(VT_FAST)] ? $::env(VT_FAST) : "L"}]
+set ::vt_slow [expr {[info exists ::env(VT_SLOW)] ? $::env(VT_SLOW) : "R"}]
 set room [expr {[info exists ::env(VT_ECO_ROOM)] ? $::env(VT_ECO_ROOM) : 40.0}]
 
 # replace_cell leaves the swapped cells' nets without their routed parasitics in this session (a
@@ -80,9 +86,13 @@ proc ::vt_path_instances {path_end} {
   return $instances
 }
 
+# setup is repaired up to VT_SETUP_AIM ps: in the lane, sign-off timed coef_valid to
+# record_high[129] at -2.7 ps where this session timed the lane at +3.5 ps, so the lane asks for a
+# margin; the top's sign-off and this session agree, and the top asks for none
+set ::vt_setup_aim [expr {[info exists ::env(VT_SETUP_AIM)] ? $::env(VT_SETUP_AIM) : 0.0}]
 proc ::vt_worst_paths {delay count} {
   return [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
-    -slack_max 0]
+    -slack_max [expr {$delay eq "max" ? $::vt_setup_aim : 0}]]
 }
 
 # setup slack at the output pins of an instance, in ps
@@ -100,7 +110,7 @@ proc ::vt_setup_slack {name} {
 proc ::vt_swap {name to} {
   set instance [get_cells $name]
   set master [get_property $instance ref_name]
-  set from [expr {$to eq "L" ? "R" : "L"}]
+  set from [expr {$to eq $::vt_fast ? $::vt_slow : $::vt_fast}]
   set twin [::vt_twin $master $from $to]
   if {$twin eq ""} {
     return 0
@@ -117,14 +127,14 @@ switch $step {
     foreach path [::vt_worst_paths min 2000] {
       set slack [format %.1f [expr {[$path slack] * 1e12}]]
       foreach name [::vt_path_instances $path] {
-        if {[::vt_twin [get_property [get_cells $name] ref_name] L R] ne ""} {
+        if {[::vt_twin [get_property [get_cells $name] ref_name] $::vt_fast $::vt_slow] ne ""} {
           puts $channel "$name $slack"
           incr listed
         }
       }
     }
     close $channel
-    puts "vt eco: $listed LVT cells on failing hold paths listed"
+    puts "vt eco: $listed cells of the faster threshold ($::vt_fast) on failing hold paths listed"
   }
   swap {
     if {![file exists $hold_list]} {
@@ -139,14 +149,14 @@ switch $step {
         continue
       }
       if {[::vt_setup_slack $name] >= $room} {
-        if {[::vt_swap $name R]} {
+        if {[::vt_swap $name $::vt_slow]} {
           incr to_rvt
           dict set kept $name 1
         }
       }
     }
     close $channel
-    puts "vt eco: $to_rvt cells turned to RVT for hold"
+    puts "vt eco: $to_rvt cells turned to the slower threshold ($::vt_slow) for hold"
     ::vt_annotate
     ::vt_figures "after the hold swaps"
 
@@ -158,17 +168,17 @@ switch $step {
           if {[dict exists $kept $name]} {
             continue
           }
-          incr swapped [::vt_swap $name L]
+          incr swapped [::vt_swap $name $::vt_fast]
         }
       }
       incr to_lvt $swapped
       ::vt_annotate
-      puts "vt eco: round $round, $swapped cells turned to LVT for setup"
+      puts "vt eco: round $round, $swapped cells turned to the faster threshold ($::vt_fast) for setup"
       if {$swapped == 0} {
         break
       }
     }
-    puts "vt eco: $to_lvt cells turned to LVT for setup"
+    puts "vt eco: $to_lvt cells turned to the faster threshold ($::vt_fast) for setup"
     ::vt_figures after
     # the flow's 6_1_fill.sdc stays as it is: this session's SDC holds scan_en and drops the
     # flow's exceptions for one corner
