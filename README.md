@@ -96,12 +96,12 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | command | what it does |
 |---|---|
 | `bash .ci/run` (runs `make ci-model`, then `make ci-function` beside `make ci-flow`) | the test command: model tests and generated cases, bench, coverage and mutants of both levels, the lane to placement with its checks, the target check and its fault, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and the top and every script of the project with its fault; a failed check does not stop the others |
-| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
+| `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and the top side by side, then flat timing beside the project's other scripts, each with its fault; a failed check does not stop the others |
+| `make lane-final`, `make lane-eco`, `make lane-vt-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its threshold-swap ECO (LVT and SLVT twins, setup to 10 ps, hold at FF); its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
 | `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
 | `make hse-grt-hold` | hold repair, at the slow corner setup repair, and last slew and capacitance repair, of the globally routed top in sessions of one corner each (part of `make hse-final`) |
 | `make hse-vt-eco` | threshold-swap ECO of the routed top (RVT and LVT twins only, no placement or routing change) in sessions of one corner each, then its final report and GDS (part of `make signoff`, before and after the routed ECO) |
-| `make hse-eco` | routed ECO of the top (part of `make signoff`, between two rounds of the threshold ECO): a survey at FF, then at SS a buffer on each clock leaf whose port registers come too early, slew and capacitance repair, delay buffers in front of each register endpoint short of 5 ps of hold at SS or, estimated, at FF, setup repair, and a detailed route of the whole top on its global route; then its final report and GDS |
+| `make hse-eco` | routed ECO of the top (part of `make signoff`, between two rounds of the threshold ECO): a survey at FF that moves late clock branches over the tree's delay buffers, then at SS the same moves, delay in front of each lane's clock to within 22 ps of the top's mean, a buffer on each clock leaf whose port registers come more than 25 ps early, slew and capacitance repair, delay buffers in front of each register endpoint and lane input short of 5 ps of hold at SS or, estimated, at FF, setup repair, and a detailed route of the whole top on its global route; then its final report and GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in build/handoff |
 | `make place` | both levels to placement, the top's placed timing and its drop estimate |
 | `make check-vt-mix`, `check-slices`, `check-clock-tree`, `check-floorplan-final`, each also as `-fault` | the project's checks of the final layouts |
