@@ -693,6 +693,14 @@ so the default SLOTS of the lane is what is built. The top is timed with the Lib
 and a flat timing run of the project covers paths across the boundary. Lanes route on M1 to M6, the
 top on M1 to M7, and M8 and M9 carry power.
 
+After its detailed route the lane takes two ECOs on its routed database before its timing views are
+written: drivers of nets over 80% of the slew limit are swapped for larger cells of their family
+(``lane_eco.tcl``), and the threshold ECO of the top (``hse_vt_eco.tcl``) runs between the lane's
+LVT and SLVT twins, which share outline and pins, for hold at FF and for setup at SS up to 10 ps of
+slack: sign-off timed the lane built from a clean checkout about 6 ps worse than the flow's own
+session on its input paths (-2.65 ps against +3.5 ps at ``coef_valid``), and with the ECO it passes
+at +12.5 ps (runs/lane-routing.rst).
+
 
 Floorplan
 =========
