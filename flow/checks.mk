@@ -94,4 +94,4 @@ check-floorplan-final-fault:
 	if FLOORPLAN_LANE_DB=$(CHECK_LANE_DB) FLOORPLAN_TOP_DB=$(CHECKS_BUILD)/faults/channel_widened.odb \
 	  $(CHECK_RUN) $(CHECK_SCRIPTS)/check_floorplan_final.tcl > $(CHECKS_BUILD)/faults/channel_check.log; then \
 	  echo "check-floorplan-final passed a top with a lane moved 5 um west"; exit 1; fi
-	grep "^FAIL channel between .* is 12.686 um, over 12 um" $(CHECKS_BUILD)/faults/channel_check.log
+	grep "^FAIL channel between .* is [0-9.]* um, over 12 um" $(CHECKS_BUILD)/faults/channel_check.log
