@@ -612,3 +612,59 @@ the lanes at 22 ps from the mean rather than at the mean. Estimating every net's
 placement and then reading the routed SPEF again, to give the new nets a wire, stopped a dry run of
 the repair at its first inserted buffer (``[ERROR EST-0104] inconsistent parasitics state``), so the
 slew margin went back to the seventh run's 15%.
+
+Eighth run: make signoff from a clean checkout
+----------------------------------------------
+
+One ``make signoff`` from a fresh clone of d910cbc, with ``build/`` empty, started at 02:26 and
+built both levels from RTL to GDS in the order of the Makefile: the lane to its final report, its slew
+ECO and views (02:26 to 03:49), the top from synthesis through the hold stage, detailed route and
+final report (03:49 to 06:07; its detailed route was held for 20 minutes while a trial's route ran,
+since the two would not fit in memory together), the threshold ECO, the routed ECO, the threshold ECO
+again, both levels' views and the hand-off (07:19), then sign-off and the project's checks. Before
+the routed ECO ran, the checkout was brought forward to efea5cc, whose changes since d910cbc lie only
+in files that the stages already run do not read (the routed ECO script, the flat timing script, the
+make rule of the checks, documents and the pending rows), so the run is that of a clean checkout of
+efea5cc. The flat timing run's second session (func, FF) read the flow's own netlists and SPEF
+instead of sign-off's, because sign-off's folders were moved aside for about a minute while it started;
+the other three read sign-off's.
+
+The routed ECO on this top (its first threshold ECO had taken setup at SS from -87.1 ps on 31 endpoints
+to 0.0 ps and left hold at -7.1 ps at SS)::
+
+   survey (FF)   port registers 447.1..490.7 ps, mean 468.0 ps (22.7 ps): no late branch to move
+   repair (SS)   lanes -36.9..-71.1 ps from the mean 726.6 ps -> -6.0..-21.4 ps (1 to 3 BUFx2 each)
+                 port registers 686.5..734.4 ps -> 701.9..734.4 ps (25.2 ps), 43 leaves with a BUFx3
+                 hold: 165 buffers at 160 endpoints; setup 0.0 ps and hold +8.2 ps before routing
+                 306 new or resized cells
+   route         18,068 -> 2,307 -> 1,311 -> 30 -> 10 -> 2 -> 0 violations, 46.5 min at 12 threads
+   threshold ECO setup at SS -15.5 ps (8 endpoints) -> -0.2 ps (1), 35 cells to LVT; hold +9.1 ps at
+                 SS, +1.3 ps at FF in its sessions
+
+Sign-off of this run (``make signoff``'s own sign-off runs, the pending rows of efea5cc)::
+
+   hse_lane  SIGNOFF FAIL, 25 pass; slack: setup/func/SS -2.65 ps, coef_valid to record_high[129]
+             (4 of 7,553 endpoints); every other check passes
+   hse       SIGNOFF FAIL, 25 pass; failed:
+             slack       setup/func/SS -8.0 ps, stamp_ready[4] to
+                         g_column[4].u_collector/u_link_gate/u_icg/ENA (2 of 24,311 endpoints); every
+                         other setup and hold item met: hold +9.1 ps at SS, +5.7 ps at TT, +1.3 ps at
+                         FF; output setup +12.8 ps at SS (scan_out[13] from lane 6)
+             clocks      every item passes (port register skew 25.4 ps at SS, 20.5 ps at TT, 23.2 ps
+                         at FF against 45.45 ps; clock pin slew 53.1 ps at TT against 60 ps); fails
+                         only on its pending row, which nothing fails under
+             electrical  every item passes (worst slew 299.1 ps at SS, wire21692/A); fails only on
+                         its pending row
+             levels      the lane's run says FAIL
+   figures   39,204 cells (buffers and ties aside), cell area 8,527.1 um2, 61,546 placed cells,
+             static drop 1.99% VDD and 1.31% VSS, power 194.9 mW at TT on the workload, DRC 0, LVS
+             and routing clean, 0 router violations
+
+The project's checks on this run: clock tree: the lane's skew 40.6 ps (limit 45 ps, passes; the
+seventh run's lane had 49.9 ps), the lanes -2.2 to -19.7 ps from the top's mean (limit 30 ps, pass),
+the top's port registers within 25.0 ps of the mean (0 of 1,025 over 30 ps, pass); Vt mix: lane 17.9%
+SLVT of 37,150 cells, top 0.0% of 61,546; slices: 1,688 sliced registers, 0 moved; four-state
+simulation passes in both phases; the lane's scan chains flush from three start states.
+check-floorplan-final-fault failed as a make rule although the check failed as it should: the
+rule matched the widened channel's figure, 12.686 um, and the rebuilt lane's outline gives 12.677
+um (channels 7.677 um); the rule now matches the line without the figure.

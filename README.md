@@ -9,40 +9,24 @@ hardened partition, `hse_lane`.
 
 ![Routed top: lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
-**Status: the lane is signed off (SIGNOFF PASS); the top is routed to GDS and not signed off
-(SIGNOFF OPEN: everything that fails is on the open list).** The lane passes all 27 checks that
-apply to it (sign-off run again at commit 3d34c49 on the unchanged lane built from the sources of
-c407533 with the ECO of cadfa16); its clock skew, 49.9 ps, misses the project's own 45 ps. The top's
-seventh run is the sixth run's routed layout (RTL of e04be64, flow of e95cd39) taken through the
-routed ECO of 726ac68 (port register clock balance, slew repair, hold buffers for both corners, a
-detailed route of the whole top, 0 router violations) and the threshold ECO again. Its sign-off run
-passes 27 checks, among them setup and hold in every mode and corner (worst hold +1.3 ps at FF),
-the rtl proofs (every output and register equal to the RTL), DRC, LVS, ir, routing, levels,
-equivalence, gate simulation of the synthesized and final netlists, mutants and coverage. Open at
-the top: slew (3 pins at SS, worst 337 ps), the port register skew at FF (46.1 ps against 45.45 ps,
-the collector of column 0), the clock pin slew at TT (66.9 ps against 60 ps on 7 pins behind the
-ECO's own clock buffer), the lanes' clock taps against the top's mean (-38.4 to -55.3 ps against
-30 ps) and the plan's 30 ps for the top's port registers (531 of 1,028 over, worst 40.0 ps). Flat
-timing across both levels passes on this layout in every mode and corner since the flat script's
-set-up was corrected (9940237). The top figures come from the seventh run's layout and its sign-off run
-(`signoff run signoff/hse.toml --record`, into a folder of its own) with the flow of 726ac68;
-runs/top-closure.rst has the record. The seventh run was built stage by stage, each stage with
-the committed scripts of its time and from the stage before it (the fifth run's synthesis to global
-route, the sixth run's hold stage, route and first threshold ECO, then the routed ECO and the second
-threshold ECO), in the order that `make signoff` now runs them; one `make signoff` from a clean
-checkout has not been run end to end.
-
-Since the seventh run the routed ECO (efea5cc) moves late clock branches over the tree's delay
-buffers, balances the top's port registers to the plan's 30 ps and brings the lanes within 22 ps of
-the top's mean. A trial of it on the sixth run's layout, with the lanes brought to the mean and a
-25% slew margin, passed sign-off's clocks check in full (port register skew 27.9 ps at SS, 18.5 ps at
-TT, 26.1 ps at FF; clock pin slew 53.7 ps at TT) and the project's clock tree check at the top (lanes
--6.6 to +14.2 ps from the mean, port registers within 27.6 ps), with hold met everywhere; it missed
-setup at SS on the path from lane 6's scan_out to the top's scan_out[13] (-14.3 ps) and slew on 10
-pins, after which the lanes' aim and the slew margin were set as committed (runs/top-closure.rst).
-The committed version has been run up to its repair, not through its route. The lane's clock skew
-was brought to 36.6 ps by a trial of a clock balance in the lane's ECO, which broke the lane's hold
-at FF (-8.8 ps) and setup at SS (-6.7 ps) and was not taken into the flow (runs/lane-routing.rst).
+**Status: not signed off at either level.** One `make signoff` from a clean checkout has now run
+both levels from RTL to GDS, their views and hand-off, sign-off and the project's checks (the eighth
+run: a clean clone of d910cbc, brought to efea5cc before its routed ECO, whose changes touch no stage
+run before it; runs/top-closure.rst). Its sign-off runs: the lane SIGNOFF FAIL with 25 checks passing,
+missing setup at SS by 2.65 ps on 4 input paths (coef_valid); the top SIGNOFF FAIL with 25 passing,
+missing setup at SS by 8.0 ps on 2 paths from the input port stamp_ready[4] to a clock gate enable,
+with clocks and electrical passing in every item and failing only on their stale pending rows, and
+levels failing on the lane's verdict. Hold is met in every mode and corner (+1.3 ps at FF), the port
+registers' skew is 25.4 ps at SS, 20.5 ps at TT and 23.2 ps at FF against 45.45 ps, the clock pin
+slew 53.1 ps at TT, DRC, LVS, routing, ir (1.99% VDD), equivalence, rtl proofs, gate simulation,
+mutants and coverage pass. The project's checks on that run pass the clock tree at both levels (the
+rebuilt lane's skew 40.6 ps; the lanes within 19.7 ps of the top's mean; the top's port registers
+within 25.0 ps). The pending rows now name these two setup misses. Since that run, the lane's
+threshold ECO (f290b8f, LVT and SLVT twins, setup to 10 ps) is part of `make signoff`: on a copy of
+the rebuilt lane it gives SIGNOFF PASS with setup +12.5 ps at SS; it has not been through a
+`make signoff` end to end. The earlier state, the seventh run and the lane signed off at 3d34c49, is
+in runs/top-closure.rst and runs/lane-routing.rst; its figures stay in the table where the eighth run
+has none.
 
 | target | specification | measured | run |
 |---|---|---|---|
