@@ -32,36 +32,36 @@ has none.
 |---|---|---|---|
 | throughput, fully covered tiles | 35 clocks per tile or fewer | 34.55 (SLOTS = 2), 38.39 (SLOTS = 1) | bench workload run; runs/lane-synthesis-and-placement.rst |
 | bench on RTL, both levels | every run passes | 11 top runs and 4 lane runs pass | `make ci-function` |
-| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels (lane at 3d34c49, top's seventh run, flow of 726ac68) |
+| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels, eighth run |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 | `make ci-function`, sign-off runs |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff-hse_lane` at 3d34c49, runs/lane-routing.rst |
-| lane setup and hold, every mode and corner | 0 or more | +5.5 ps, +7.5 ps | lane sign-off run |
+| lane sign-off | SIGNOFF PASS | eighth run (lane rebuilt from a clean checkout): SIGNOFF FAIL, 25 pass, setup -2.65 ps at SS (miss); with the lane threshold ECO of f290b8f on a copy of that lane: SIGNOFF PASS, 26 pass (lock not compared on that checkout); the lane of 3d34c49 passed 27 | `make signoff`, eighth run; runs/lane-routing.rst |
+| lane setup and hold, every mode and corner | 0 or more | eighth run: setup -2.65 ps at SS (miss), hold +12.2 ps at FF; with the lane threshold ECO: setup +12.5 ps, hold +12.2 ps | lane sign-off runs |
 | lane slew | 320 ps | met after the ECO (was 231 pins over, worst 447 ps) | lane sign-off run (electrical), runs/lane-routing.rst |
 | lane static drop | 0.5% per rail | passes | lane sign-off run (ir) |
 | lane cells | 25,000 (estimate) | 32,476 at synthesis | runs/lane-synthesis-and-placement.rst |
 | lane utilization | 58% placed | 57.5% placed, 64.4% routed | `make check-floorplan-final` |
-| SLVT share | 32% or less | lane 18.0%, top 0.0% of 60,637 cells | `make check-vt-mix` on the seventh run |
-| lane clock skew | 45 ps or less | 49.9 ps (miss), insertion 187 to 237 ps | `make check-clock-tree` |
+| SLVT share | 32% or less | lane 17.9% of 37,150 cells, top 0.0% of 61,546 cells | `make check-vt-mix`, eighth run |
+| lane clock skew | 45 ps or less | 40.6 ps on the eighth run's lane (the lane of 3d34c49: 49.9 ps) | `make check-clock-tree`, eighth run |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
 | scan shift | every chain flushes | lane 2 chains, top 16 chains (2,258 to 2,729 flops each) on the final netlists | `make scan-shift-lane`, `make scan-shift-top` on the seventh run |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
 | flat timing, both levels | 0 or more | func slow: setup 0.0 ps, hold +6.9 ps; func fast: setup +77.5 ps, hold +0.9 ps; shift slow: setup +154.4 ps, hold +6.9 ps; shift fast: setup +429.1 ps, hold +0.9 ps | `make flat-timing` on the seventh run, with the script's corrected mean arrival and clock gate arcs |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open clocks (port skew at FF, clock pin slew at TT) and electrical (slew at SS) | seventh run's sign-off, runs/top-closure.rst |
-| top setup, every mode and corner | 0 or more | met (0 ps at the lock-up latches, +15.7 ps at scan_out[11]) | top sign-off run (slack), seventh run |
-| top hold | 0 or more | met: +6.9 ps at SS, +5.6 ps at TT, +1.3 ps at FF (was -11.0 ps at FF on the sixth run) | top sign-off run (slack), seventh run |
-| top slew | 320 ps | 3 pins over at SS, worst 337 ps (feeder nets); none at TT or FF (were 28 and 1) | top sign-off run (electrical), seventh run |
-| top port register skew | 45.45 ps | 40.4 ps at SS (was 57.2 ps), 41.8 ps at TT, 46.1 ps at FF (miss: the collector of column 0 late, 17 of 1,027 over) | top sign-off run (clocks), seventh run |
-| lane taps against the top's mean arrival | within 30 ps | -38.4 to -55.3 ps on the seventh routed top (miss) | `make check-clock-tree` |
-| top port registers against their mean (plan) | within 30 ps | 531 of 1,028 over, worst -40.0 ps (miss) | `make check-clock-tree` on the seventh run |
-| top clock pin slew at TT | 60 ps | 66.9 ps on 7 pins (miss) | top sign-off run (clocks), seventh run |
-| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off run (ir), seventh run |
-| top DRC, LVS | clean | pass | top sign-off run, seventh run |
-| top routing | no violations | 0 | top sign-off run (routing), seventh run |
-| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis | top sign-off run (size), seventh run |
-| top global route overflow | none | 0 (fifth run, whose global route the sixth and seventh keep) | runs/top-closure.rst |
-| channels between lanes | 12 um or less | 7.686 um | `make check-floorplan-final` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 pass: slack (setup -8.0 ps at SS, 2 endpoints), levels (the lane's verdict), and clocks and electrical only on their stale pending rows | eighth run's sign-off, runs/top-closure.rst |
+| top setup, every mode and corner | 0 or more | -8.0 ps at SS, stamp_ready[4] to a clock gate enable (miss, 2 endpoints); +15.4 ps at TT, +96.6 ps at FF; output setup +12.8 ps at SS | top sign-off (slack), eighth run |
+| top hold | 0 or more | met: +9.1 ps at SS, +5.7 ps at TT, +1.3 ps at FF | top sign-off (slack), eighth run |
+| top slew | 320 ps | met at every corner, worst 299.1 ps at SS | top sign-off (electrical), eighth run |
+| top port register skew | 45.45 ps | 25.4 ps at SS, 20.5 ps at TT, 23.2 ps at FF | top sign-off (clocks), eighth run |
+| lane taps against the top's mean arrival | within 30 ps | -2.2 to -19.7 ps | `make check-clock-tree`, eighth run |
+| top port registers against their mean (plan) | within 30 ps | worst -25.0 ps, 0 of 1,025 over | `make check-clock-tree`, eighth run |
+| top clock pin slew at TT | 60 ps | 53.1 ps | top sign-off (clocks), eighth run |
+| top static drop | 2.0% per rail | 1.99% VDD, 1.31% VSS | top sign-off (ir), eighth run |
+| top DRC, LVS | clean | pass | top sign-off, eighth run |
+| top routing | no violations | 0 | top sign-off (routing), eighth run |
+| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside) | top sign-off (size), eighth run |
+| top global route overflow | none | 0 | flow's global route log, eighth run |
+| channels between lanes | 12 um or less | 7.677 um (rebuilt lane; 7.686 um with the lane of 3d34c49) | `make check-floorplan-final`, eighth run |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
 Open, with their figures, in `signoff/pending`: the top's electrical and clocks checks and the clock skew and insertion of both levels.
