@@ -540,7 +540,12 @@ leaf whose registers lie 55 um apart. A trial of the present version on the same
 lanes brought to the mean and a 25% slew margin) passed sign-off's clocks check in full (port
 register skew 27.9 ps at SS, 18.5 ps at TT, 26.1 ps at FF; clock pin slew 53.7 ps at TT) and the
 project's clock tree check at the top, with hold met everywhere; it missed setup at SS on one lane
-output path and slew on 10 pins.
+output path and slew on 10 pins. In the eighth run (``make signoff`` from a clean checkout) the
+committed version took the lanes from -36.9..-71.1 ps to -6.0..-21.4 ps of the mean and the port
+registers to 25.2 ps at SS before routing; sign-off then passed clocks and electrical in every item
+(port register skew 25.4, 20.5 and 23.2 ps at SS, TT and FF; clock pin slew 53.1 ps at TT; worst slew
+299.1 ps) and hold everywhere, and missed setup at SS by 8.0 ps from ``stamp_ready[4]`` to the enable
+of column 4's collector clock gate, which the flow's own session timed at -0.2 ps.
 
 Crossing between top and lane
 -----------------------------
