@@ -665,6 +665,21 @@ seventh run's lane had 49.9 ps), the lanes -2.2 to -19.7 ps from the top's mean 
 the top's port registers within 25.0 ps of the mean (0 of 1,025 over 30 ps, pass); Vt mix: lane 17.9%
 SLVT of 37,150 cells, top 0.0% of 61,546; slices: 1,688 sliced registers, 0 moved; four-state
 simulation passes in both phases; the lane's scan chains flush from three start states.
+The top's 16 scan chains (2,253 to 2,732 flops) flush from three start states with 0 mismatches, and
+the scan shift fault is caught (``error: chain 0 shift 1883``). Flat timing of both levels (sign-off's
+netlists and parasitics, but the flow's for func at FF, as above)::
+
+   func slow    setup  -8.0 ps   hold +9.1 ps   FAIL   (the path that sign-off fails, same figure)
+   func fast    setup +96.6 ps   hold +1.3 ps   PASS
+   shift slow   setup +164.9 ps  hold +9.1 ps   PASS
+   shift fast   setup +440.0 ps  hold +1.3 ps   PASS
+
+``make signoff`` ended after 341 minutes (02:26 to 08:07) with status 2: the failed targets were the
+two sign-off runs, flat timing, and two fault rules whose checks failed as they should on their bad
+input but whose match on the failure line did not: check-floorplan-final-fault, below, and
+flat-timing-fault, whose lane netlist without ``hse_lane`` left OpenSTA with warnings (STA-199) and
+no linked network instead of a link error, so the script stopped on "No network has been linked"
+rather than printing its ``FAIL link`` line; the script now reports that case as ``FAIL link``.
 check-floorplan-final-fault failed as a make rule although the check failed as it should: the
 rule matched the widened channel's figure, 12.686 um, and the rebuilt lane's outline gives 12.677
 um (channels 7.677 um); the rule now matches the line without the figure.

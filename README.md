@@ -44,10 +44,10 @@ has none.
 | SLVT share | 32% or less | lane 17.9% of 37,150 cells, top 0.0% of 61,546 cells | `make check-vt-mix`, eighth run |
 | lane clock skew | 45 ps or less | 40.6 ps on the eighth run's lane (the lane of 3d34c49: 49.9 ps) | `make check-clock-tree`, eighth run |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| scan shift | every chain flushes | lane 2 chains, top 16 chains (2,258 to 2,729 flops each) on the final netlists | `make scan-shift-lane`, `make scan-shift-top` on the seventh run |
+| scan shift | every chain flushes | lane 2 chains (1,882 flops each), top 16 chains (2,253 to 2,732 flops each) on the final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top`, eighth run |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
-| flat timing, both levels | 0 or more | func slow: setup 0.0 ps, hold +6.9 ps; func fast: setup +77.5 ps, hold +0.9 ps; shift slow: setup +154.4 ps, hold +6.9 ps; shift fast: setup +429.1 ps, hold +0.9 ps | `make flat-timing` on the seventh run, with the script's corrected mean arrival and clock gate arcs |
+| flat timing, both levels | 0 or more | func slow: setup -8.0 ps (the path that sign-off fails), hold +9.1 ps; func fast: setup +96.6 ps, hold +1.3 ps (on the flow's SPEF); shift slow: setup +164.9 ps, hold +9.1 ps; shift fast: setup +440.0 ps, hold +1.3 ps | `make flat-timing` in the eighth run |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 pass: slack (setup -8.0 ps at SS, 2 endpoints), levels (the lane's verdict), and clocks and electrical only on their stale pending rows | eighth run's sign-off, runs/top-closure.rst |
 | top setup, every mode and corner | 0 or more | -8.0 ps at SS, stamp_ready[4] to a clock gate enable (miss, 2 endpoints); +15.4 ps at TT, +96.6 ps at FF; output setup +12.8 ps at SS | top sign-off (slack), eighth run |
 | top hold | 0 or more | met: +9.1 ps at SS, +5.7 ps at TT, +1.3 ps at FF | top sign-off (slack), eighth run |
