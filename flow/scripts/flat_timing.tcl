@@ -138,11 +138,17 @@ if {$level eq "hse"} {
 foreach netlist $netlists {
   read_verilog $netlist
 }
-if {[catch {link_design -no_black_boxes $level} message]} {
+# a module missing from the netlists leaves only warnings (STA-199) and no linked network
+set linked [expr {![catch {link_design -no_black_boxes $level} message]}]
+if {$linked && [catch {sta::network_leaf_instance_count} count]} {
+  set linked 0
+  set message "no network is linked: $count (see the warnings above)"
+}
+if {!$linked} {
   puts "FAIL link: $message"
   exit 1
 }
-puts "linked [sta::network_leaf_instance_count] cells"
+puts "linked $count cells"
 
 # lane instances
 # the lane must come from its netlist: its Liberty view is never read, so a lane instance
