@@ -1,18 +1,18 @@
 name,figure,value
 hse,bench_clocks_per_tile,34.55
-hse,cell_area_um2,8445.92
+hse,cell_area_um2,8527.14
 hse,core_area_um2,104056
 hse,die_area_um2,105950
 hse,excepted_endpoints,8
 hse,exceptions,10
-hse,hold_slack_ns,0.001315
+hse,hold_slack_ns,0.00133
 hse,max_delays_ns,0.909
 hse,period_ns,0.909
-hse,power_mw,194.347
-hse,setup_slack_ns,0
+hse,power_mw,194.921
+hse,setup_slack_ns,-0.007962
 hse,synth_cells,40924
-hse,timed_endpoints,49880
-hse,wire_length_um,507113
+hse,timed_endpoints,49900
+hse,wire_length_um,509231
 hse_lane,bench_clocks_per_tile,34.55
 hse_lane,cell_area_um2,4905.53
 hse_lane,core_area_um2,7675.52

@@ -683,3 +683,15 @@ rather than printing its ``FAIL link`` line; the script now reports that case as
 check-floorplan-final-fault failed as a make rule although the check failed as it should: the
 rule matched the widened channel's figure, 12.686 um, and the rebuilt lane's outline gives 12.677
 um (channels 7.677 um); the rule now matches the line without the figure.
+
+With the pending rows rewritten for this run (the two setup misses named, the rows for clocks,
+electrical and the clock skew and insertion removed), sign-off was run again on the same layouts,
+each into a folder of its own, on the same checkout: the lane SIGNOFF OPEN (25 pass; open: slack),
+then the top with ``--record``, SIGNOFF OPEN (26 pass; open: slack and levels, the lane being open);
+its figures are in signoff.csv. The lock was not compared on that checkout, which has no copy of the
+locked limits beside it. A trial of the top's threshold ECO with setup repaired up to 10 ps on a copy
+of this top turned 45 cells to LVT and left the miss at -0.2 ps in the flow's session: the path from
+``stamp_ready[4]`` to the clock gate enable runs through six BUFx2 RVT hold buffers (about 150 ps) that
+serve the hold of the collector's registers on the same cone, so it needs those buffers moved behind
+the branch to the clock gate, which the trial did not try.
+

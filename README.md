@@ -21,7 +21,10 @@ registers' skew is 25.4 ps at SS, 20.5 ps at TT and 23.2 ps at FF against 45.45 
 slew 53.1 ps at TT, DRC, LVS, routing, ir (1.99% VDD), equivalence, rtl proofs, gate simulation,
 mutants and coverage pass. The project's checks on that run pass the clock tree at both levels (the
 rebuilt lane's skew 40.6 ps; the lanes within 19.7 ps of the top's mean; the top's port registers
-within 25.0 ps). The pending rows now name these two setup misses. Since that run, the lane's
+within 25.0 ps). The pending rows now name these two setup misses; with them, sign-off run again
+on the same layouts (each into a folder of its own) gives the lane SIGNOFF OPEN (25 pass, open:
+slack) and the top SIGNOFF OPEN (26 pass, open: slack and levels), the top's figures written to
+runs/signoff.csv (the lane's row there is still that of 3d34c49). Since that run, the lane's
 threshold ECO (f290b8f, LVT and SLVT twins, setup to 10 ps) is part of `make signoff`: on a copy of
 the rebuilt lane it gives SIGNOFF PASS with setup +12.5 ps at SS; it has not been through a
 `make signoff` end to end. The earlier state, the seventh run and the lane signed off at 3d34c49, is
@@ -35,7 +38,7 @@ has none.
 | gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels, eighth run |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 | `make ci-function`, sign-off runs |
-| lane sign-off | SIGNOFF PASS | eighth run (lane rebuilt from a clean checkout): SIGNOFF FAIL, 25 pass, setup -2.65 ps at SS (miss); with the lane threshold ECO of f290b8f on a copy of that lane: SIGNOFF PASS, 26 pass (lock not compared on that checkout); the lane of 3d34c49 passed 27 | `make signoff`, eighth run; runs/lane-routing.rst |
+| lane sign-off | SIGNOFF PASS | eighth run (lane rebuilt from a clean checkout): SIGNOFF OPEN, 25 pass, setup -2.65 ps at SS (miss, pending); with the lane threshold ECO of f290b8f on a copy of that lane: SIGNOFF PASS, 26 pass (lock not compared on that checkout); the lane of 3d34c49 passed 27 | `make signoff`, eighth run; runs/lane-routing.rst |
 | lane setup and hold, every mode and corner | 0 or more | eighth run: setup -2.65 ps at SS (miss), hold +12.2 ps at FF; with the lane threshold ECO: setup +12.5 ps, hold +12.2 ps | lane sign-off runs |
 | lane slew | 320 ps | met after the ECO (was 231 pins over, worst 447 ps) | lane sign-off run (electrical), runs/lane-routing.rst |
 | lane static drop | 0.5% per rail | passes | lane sign-off run (ir) |
@@ -48,7 +51,7 @@ has none.
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
 | flat timing, both levels | 0 or more | func slow: setup -8.0 ps (the path that sign-off fails), hold +9.1 ps; func fast: setup +96.6 ps, hold +1.3 ps (on the flow's SPEF); shift slow: setup +164.9 ps, hold +9.1 ps; shift fast: setup +440.0 ps, hold +1.3 ps | `make flat-timing` in the eighth run |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 pass: slack (setup -8.0 ps at SS, 2 endpoints), levels (the lane's verdict), and clocks and electrical only on their stale pending rows | eighth run's sign-off, runs/top-closure.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 pass; open: slack (setup -8.0 ps at SS, 2 endpoints) and levels (the lane open); make signoff's own run, with the pending rows of efea5cc, gave FAIL on stale rows for clocks and electrical | eighth run's sign-off, again with the present pending rows; runs/top-closure.rst |
 | top setup, every mode and corner | 0 or more | -8.0 ps at SS, stamp_ready[4] to a clock gate enable (miss, 2 endpoints); +15.4 ps at TT, +96.6 ps at FF; output setup +12.8 ps at SS | top sign-off (slack), eighth run |
 | top hold | 0 or more | met: +9.1 ps at SS, +5.7 ps at TT, +1.3 ps at FF | top sign-off (slack), eighth run |
 | top slew | 320 ps | met at every corner, worst 299.1 ps at SS | top sign-off (electrical), eighth run |
