@@ -7,7 +7,7 @@ minimum depth to the pixel back end over eight stamp links. It is built for 1.1 
 0.63 V, 100 C on ASAP7: one top level, `hse`, with 13 SRAMs and the control, and eight copies of one
 hardened partition, `hse_lane`.
 
-![Routed top: lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
+![Routed top (seventh run): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
 **Status: not signed off at either level.** One `make signoff` from a clean checkout has now run
 both levels from RTL to GDS, their views and hand-off, sign-off and the project's checks (the eighth
