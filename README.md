@@ -67,7 +67,7 @@ has none.
 | channels between lanes | 12 um or less | 7.677 um (rebuilt lane; 7.686 um with the lane of 3d34c49) | `make check-floorplan-final`, eighth run |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with their figures, in `signoff/pending`: the top's electrical and clocks checks and the clock skew and insertion of both levels.
+Open, with their figures, in `signoff/pending`: the top's setup at SS on the path from stamp_ready[4] to a clock gate enable (-8.0 ps) and the rebuilt lane's setup at SS (-2.65 ps), both from the eighth run.
 The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
 command's ir check at each level against each level's locked limit, so the project has no script of
 its own for it.
