@@ -8,12 +8,16 @@ if {[llength $corner] != 1} {
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # the SDC is read without the ports' driving cell, which write_timing_model would count into
-# every arc, and with the built tree, against which the port budgets count
+# every arc, and with the built tree, against which the port budgets count; the parasitics are
+# read first, so that the register chosen as the mean clock arrival is the one sign-off chooses
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::hse_views 1
 set ::clock_tree_built 1
 read_sdc $::env(HSE_FLOW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
+# read again, as sign-off does: once the SDC has asked for an arrival, a later set_load is not timed
+# until the parasitics are read again
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # write_timing_model puts the source latency into the model
 set_clock_latency -source 0 [all_clocks]

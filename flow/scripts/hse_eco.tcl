@@ -72,6 +72,9 @@ set route_attempts [::eco_setting ECO_ROUTE_ATTEMPTS 4]
 set survey_file $::env(RESULTS_DIR)/eco_fast.txt
 
 read_db $::env(RESULTS_DIR)/6_final.odb
+# the routed parasitics come before the SDC, so that the register that its port budgets take as the
+# mean clock arrival (at_mean_arrival) is chosen on them, as sign-off chooses it (hse_vt_eco.tcl)
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::hse_one_corner 1
 set ::clock_tree_built 1
 read_sdc $::env(HSE_FLOW_SDC)
@@ -79,6 +82,8 @@ set_case_analysis 0 [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# read again, as sign-off does: once the SDC has asked for an arrival, a later set_load is not timed
+# until the parasitics are read again
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 proc ::eco_figures {when} {
@@ -704,7 +709,10 @@ dict for {name pin} $endpoints {
 puts "eco hold: $hold_buffers buffers"
 
 # ---- setup ----
-if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose} message]} {
+# repaired to ECO_SETUP_MARGIN ps: on the eighth run this stage left no endpoint below 0 before its
+# route and the routed top had 8 below 0 (to -15.5 ps), since the moved pins and new cells are timed
+# on the old parasitics until they are routed
+if {[catch {repair_timing -setup -setup_margin [::eco_setting ECO_SETUP_MARGIN 10.0] -repair_tns 100 -skip_last_gasp -verbose} message]} {
   utl::warn FLW 751 "eco setup repair stopped: $message"
 }
 ::eco_figures "after repair, before routing"

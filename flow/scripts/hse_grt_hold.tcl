@@ -27,13 +27,18 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
+# the parasitics come before the SDC, so that the register that its port budgets take as the mean
+# clock arrival (at_mean_arrival) is chosen with the wires, as sign-off chooses it (hse_vt_eco.tcl)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -global_routing
 set ::hse_one_corner 1
 set ::clock_tree_built 1
 read_sdc $::env(HSE_FLOW_SDC)
 set_case_analysis 0 [get_ports scan_en]
-source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# estimated again: once the SDC has asked for an arrival, a later set_load is not timed until the
+# parasitics are set again
 estimate_parasitics -global_routing
 
 proc ::hse_hold_figures {when} {

@@ -28,11 +28,18 @@ if {[llength $corner] != 1} {
 set step $::env(VT_ECO_STEP)
 set database [expr {$step eq "check" ? "6_1_fill.odb" : "6_final.odb"}]
 read_db $::env(RESULTS_DIR)/$database
+# The routed parasitics are read before the SDC: its port budgets count from the register whose
+# clock arrival is nearest the mean (at_mean_arrival), and a pin chosen without them was, on the
+# eighth run, 9 ps early against the mean with them, so that every input path here read 9 ps
+# better than sign-off (stamp_ready[4] to column 4's link clock gate: +1.0 ps here, -8.0 ps there).
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::hse_one_corner 1
 set ::clock_tree_built 1
 read_sdc $::env(HSE_FLOW_SDC)
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
+# read again, as sign-off does: once the SDC has asked for an arrival, a later set_load is not timed
+# until the parasitics are read again
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set hold_list $::env(RESULTS_DIR)/vt_eco_hold.txt
