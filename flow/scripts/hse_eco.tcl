@@ -632,9 +632,16 @@ dict for {net_name net} $slow_leaves {
 # trial with 25% it found 10, the inputs of such buffers (wire7558/A at 474.6 ps). Estimating every
 # net from placement and reading the SPEF again stops the session (EST-0104, inconsistent parasitics
 # state, at the first buffer inserted after it). The margin stays at 15%.
+# The resizer's long-wire buffers are BUFx4 or larger: with BUFx2 free, the routed ECO on a copy of
+# the eighth run's top put a third BUFx2 on the core reset's 210 um net to
+# u_intake/g_quad[1].farther[7] (its last one driving 35 fF at 232 ps of slew), and that path went from
+# -0.2 ps to -11.8 ps at SS once routed, past what the threshold ECO can mend (every cell already LVT).
+set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin [::eco_setting ECO_SLEW_MARGIN 15] -cap_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $weak_buffers
 
 # ---- hold ----
 # A global margin at the slow corner cannot stand in for the fast corner: on the sixth run the
