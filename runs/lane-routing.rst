@@ -242,3 +242,36 @@ at FF. Sign-off of that copy (on a checkout whose ``build/hse_lane`` is the copy
 checks (the lock not compared, since that checkout has no copy of the locked limits beside it), setup
 +12.5 ps at SS (coef_valid to record_high[130]), +81.1 ps at TT, +109.9 ps at FF; hold +30.9 ps at
 SS, +23.7 ps at TT, +12.2 ps at FF.
+
+Ninth run: the lane through make signoff
+========================================
+
+``make signoff`` from a clean clone of 9c9030f (26 December, 08:53), brought to 7459c4f during the
+lane's detailed route, before any stage that reads a file which that commit changed (the threshold
+ECO, the timing views), so the lane is that of a clean checkout of 7459c4f. The lane's stages, in
+the order of the Makefile: the routed lane, its slew ECO (14 drivers resized), then its threshold ECO
+with the parasitics read before the SDC::
+
+   hold paths (FF)  no LVT/SLVT cell on a failing hold path
+   swap (SS)        before: setup -2.7 ps (4 endpoints), hold +35.9 ps, as sign-off timed the
+                    eighth run's lane (-2.65 ps); 106 cells to SLVT; after: setup +17.5 ps, hold +30.2 ps
+   check (FF)       hold +12.2 ps
+
+Sign-off of this lane, from the project's root with the lock compared
+(``signoff run signoff/hse_lane.toml --record``, build/signoff/hse_lane9): SIGNOFF PASS, 26 checks
+passing::
+
+   setup   +17.5 ps at SS (coef_valid to record_high[71]), +81.1 ps at TT, +109.9 ps at FF
+   hold    +30.2 ps at SS, +23.7 ps at TT, +12.2 ps at FF (stamp_data[6] to stage7_block_x[0] SI)
+   output  setup +103.7 ps at SS, hold +33.0 ps at FF
+   clocks  port register skew 21.9 ps at SS, 16.1 ps at TT, 13.2 ps at FF (limit 45.45 ps); clock
+           pin slew 33.5 ps at TT (limit 60 ps)
+   slew    worst 302.4 ps at SS (limit 320 ps), 0 pins over
+   ir      0.35% VDD, 0.30% VSS (limit 0.5%)
+   size    30,164 cells (buffers and ties aside); power 11.65 mW at TT on the workload
+   mutants 29 of 30 caught, 20 of 20 in control; the survivor is hse_lane_skid.sv:63, node_slot[1]
+           stuck at 0, which a lane with SLOTS = 2 never exercises (verification.rst)
+
+The run's own sign-off of the lane, made beside it before the pending row for the lane's setup was
+removed (build/signoff/hse_lane_early in that clone), had the same figures and failed only on that row
+("nothing fails under the pending row hse_lane:slack: remove the row").
