@@ -9,27 +9,20 @@ hardened partition, `hse_lane`.
 
 ![Routed top (seventh run): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
-**Status: not signed off at either level.** One `make signoff` from a clean checkout has now run
-both levels from RTL to GDS, their views and hand-off, sign-off and the project's checks (the eighth
-run: a clean clone of d910cbc, brought to efea5cc before its routed ECO, whose changes touch no stage
-run before it; runs/top-closure.rst). Its sign-off runs: the lane SIGNOFF FAIL with 25 checks passing,
-missing setup at SS by 2.65 ps on 4 input paths (coef_valid); the top SIGNOFF FAIL with 25 passing,
-missing setup at SS by 8.0 ps on 2 paths from the input port stamp_ready[4] to a clock gate enable,
-with clocks and electrical passing in every item and failing only on their stale pending rows, and
-levels failing on the lane's verdict. Hold is met in every mode and corner (+1.3 ps at FF), the port
-registers' skew is 25.4 ps at SS, 20.5 ps at TT and 23.2 ps at FF against 45.45 ps, the clock pin
-slew 53.1 ps at TT, DRC, LVS, routing, ir (1.99% VDD), equivalence, rtl proofs, gate simulation,
-mutants and coverage pass. The project's checks on that run pass the clock tree at both levels (the
-rebuilt lane's skew 40.6 ps; the lanes within 19.7 ps of the top's mean; the top's port registers
-within 25.0 ps). The pending rows now name these two setup misses; with them, sign-off run again
-on the same layouts (each into a folder of its own) gives the lane SIGNOFF OPEN (25 pass, open:
-slack) and the top SIGNOFF OPEN (26 pass, open: slack and levels), the top's figures written to
-runs/signoff.csv (the lane's row there is still that of 3d34c49). Since that run, the lane's
-threshold ECO (f290b8f, LVT and SLVT twins, setup to 10 ps) is part of `make signoff`: on a copy of
-the rebuilt lane it gives SIGNOFF PASS with setup +12.5 ps at SS; it has not been through a
-`make signoff` end to end. The earlier state, the seventh run and the lane signed off at 3d34c49, is
-in runs/top-closure.rst and runs/lane-routing.rst; its figures stay in the table where the eighth run
-has none.
+**Status: the lane is signed off; the top is not.** The ninth run, one `make signoff` from a clean
+checkout (a clone of 9c9030f brought to 7459c4f during the lane's detailed route, before any stage
+that reads a changed file; runs/lane-routing.rst), built the lane with its threshold ECO, and its
+sign-off from the project's root with the locked limits compared gives **SIGNOFF PASS for hse_lane**
+(26 checks; setup +17.5 ps at SS, hold +12.2 ps at FF). No sign-off of that run's top is recorded yet;
+the top's figures below are those of the eighth run (a clean clone of d910cbc brought to efea5cc
+before its routed ECO; runs/top-closure.rst): SIGNOFF OPEN with 26 checks passing, open: setup at SS
+-8.0 ps on 2 paths from the input port stamp_ready[4] to a clock gate enable, and levels (its lane was
+open then). The flow had timed that path at +1.0 ps, because its sessions read the SDC before the
+parasitics, so that the register taken as the mean clock arrival for the port budgets was 9 ps early;
+the flow now reads them in sign-off's order (7459c4f, runs/top-closure.rst). Hold is met in every mode
+and corner at both levels; on the eighth run's top the port registers' skew is 25.4 ps at SS against
+45.45 ps, the clock pin slew 53.1 ps at TT, and DRC, LVS, routing, ir (1.99% VDD), equivalence, rtl
+proofs, gate simulation, mutants and coverage pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,10 +31,10 @@ has none.
 | gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels, eighth run |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 | `make ci-function`, sign-off runs |
-| lane sign-off | SIGNOFF PASS | eighth run (lane rebuilt from a clean checkout): SIGNOFF OPEN, 25 pass, setup -2.65 ps at SS (miss, pending); with the lane threshold ECO of f290b8f on a copy of that lane: SIGNOFF PASS, 26 pass (lock not compared on that checkout); the lane of 3d34c49 passed 27 | `make signoff`, eighth run; runs/lane-routing.rst |
-| lane setup and hold, every mode and corner | 0 or more | eighth run: setup -2.65 ps at SS (miss), hold +12.2 ps at FF; with the lane threshold ECO: setup +12.5 ps, hold +12.2 ps | lane sign-off runs |
-| lane slew | 320 ps | met after the ECO (was 231 pins over, worst 447 ps) | lane sign-off run (electrical), runs/lane-routing.rst |
-| lane static drop | 0.5% per rail | passes | lane sign-off run (ir) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, lock compared | ninth run (lane of a clean checkout of 7459c4f), `signoff run signoff/hse_lane.toml`; runs/lane-routing.rst |
+| lane setup and hold, every mode and corner | 0 or more | setup +17.5 ps at SS, +81.1 ps at TT, +109.9 ps at FF; hold +30.2 ps at SS, +23.7 ps at TT, +12.2 ps at FF | lane sign-off (slack), ninth run |
+| lane slew | 320 ps | met, worst 302.4 ps at SS | lane sign-off (electrical), ninth run |
+| lane static drop | 0.5% per rail | 0.35% VDD, 0.30% VSS | lane sign-off (ir), ninth run |
 | lane cells | 25,000 (estimate) | 32,476 at synthesis | runs/lane-synthesis-and-placement.rst |
 | lane utilization | 58% placed | 57.5% placed, 64.4% routed | `make check-floorplan-final` |
 | SLVT share | 32% or less | lane 17.9% of 37,150 cells, top 0.0% of 61,546 cells | `make check-vt-mix`, eighth run |
@@ -67,7 +60,7 @@ has none.
 | channels between lanes | 12 um or less | 7.677 um (rebuilt lane; 7.686 um with the lane of 3d34c49) | `make check-floorplan-final`, eighth run |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with their figures, in `signoff/pending`: the top's setup at SS on the path from stamp_ready[4] to a clock gate enable (-8.0 ps) and the rebuilt lane's setup at SS (-2.65 ps), both from the eighth run.
+Open, with its figure, in `signoff/pending`: the top's setup at SS on the path from stamp_ready[4] to a clock gate enable (-8.0 ps, eighth run).
 The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
 command's ir check at each level against each level's locked limit, so the project has no script of
 its own for it.
