@@ -15,7 +15,7 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-flat signoff-own signoff-hse_lane signoff-hse handoff check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
+.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-flat signoff-own signoff-hse_lane signoff-hse handoff pictures-routed check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
 
 include flow/hse/hse.mk
 include flow/sims.mk
@@ -183,6 +183,11 @@ pictures:
 	PICTURE_DB=$(LANE_BUILD)/results/3_place.odb PICTURE_PNG=$(CURDIR)/runs/hse_lane_placed.png PICTURE_PIXELS=300 $(PICTURE)
 	if [ -f build/hse/results/3_5_place_dp.odb ]; then \
 	  PICTURE_DB=$(CURDIR)/build/hse/results/3_5_place_dp.odb PICTURE_PNG=$(CURDIR)/runs/hse_placed.png PICTURE_PIXELS=900 $(PICTURE); fi
+
+# routed pictures of both levels' final layouts, with the signal wiring and without the power grid
+pictures-routed:
+	PICTURE_DB=$(LANE_BUILD)/results/6_final.odb PICTURE_PNG=$(CURDIR)/runs/hse_lane_routed.png PICTURE_PIXELS=300 PICTURE_ROUTES=1 $(PICTURE)
+	PICTURE_DB=$(CURDIR)/build/hse/results/6_final.odb PICTURE_PNG=$(CURDIR)/runs/hse_routed.png PICTURE_PIXELS=900 PICTURE_ROUTES=1 $(PICTURE)
 
 # both levels to placement: the lane, its views, then the top around them
 place:

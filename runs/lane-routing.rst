@@ -275,3 +275,6 @@ passing::
 The run's own sign-off of the lane, made beside it before the pending row for the lane's setup was
 removed (build/signoff/hse_lane_early in that clone), had the same figures and failed only on that row
 ("nothing fails under the pending row hse_lane:slack: remove the row").
+
+hse_lane_routed.png is this lane's final layout (``make pictures-routed``; signal and clock wiring
+shown, power grid hidden).

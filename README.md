@@ -89,7 +89,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make fourstate`, `fourstate-fault` | four-state simulation of the top RTL in Icarus |
 | `make flat-timing`, `flat-timing-fault` | flat timing of both levels' routed netlists and parasitics in OpenSTA |
 | `make check-targets` | floorplan and scan targets of the placed lane and the flow settings |
-| `make pictures` | the layout pictures in runs/ |
+| `make pictures`, `make pictures-routed` | the layout pictures in runs/: placed, and routed from the final layouts |
 
 Outputs go to `build/`, which may be a link to a cache folder.
 
