@@ -85,17 +85,22 @@ set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The scan lockup latches (scan_lockup_*, put in by the scan stitch where a chain crosses between
-# clock branches) drive only the SI pins of scan flops. In this mode scan_en is 0, every scan flop's
-# mux takes D, and no register's next state depends on a lockup latch: sign-off's equivalence check
-# proves each register's next state in the final netlist equal to that of the synthesised netlist,
-# which has no scan, with scan_en = 0. The library's SDFH views also time SI against CLK by an arc
-# without a 'when' condition, which case analysis on scan_en does not switch off, so these setup
-# checks stay until they are declared false here; the shift mode times the same paths at its own
-# period, and their hold checks stay in both modes. The latches exist once scan is stitched.
+# clock branches) hold only scan data: each is fed by the hop from the last flop of one chain segment
+# and drives only the SI pin of the first flop of the next. In this mode scan_en is 0, every scan
+# flop's mux takes D, and no register's next state depends on a lockup latch: sign-off's equivalence
+# check proves each register's next state in the final netlist equal to that of the synthesised
+# netlist, which has no scan, with scan_en = 0. The library's SDFH views also time SI against CLK by
+# an arc without a 'when' condition, which case analysis on scan_en does not switch off, so these
+# setup checks stay until they are declared false here; the shift mode times the same paths at its
+# own period (5 ns), and their hold checks stay in both modes. The latches exist once scan is
+# stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
   # false for setup in func mode only: scan_en = 0 makes each lockup latch's output unobservable
   set_false_path -setup -through [get_pins -of_objects $lockups -filter "direction == output"]
+  # false for setup in func mode only: a lockup latch's content is unobservable with scan_en = 0, so
+  # the scan hop into it carries nothing that the function reads
+  set_false_path -setup -to [get_pins -of_objects $lockups -filter "direction == input && name == D"]
 }
 
 # core reset
