@@ -7,60 +7,61 @@ minimum depth to the pixel back end over eight stamp links. It is built for 1.1 
 0.63 V, 100 C on ASAP7: one top level, `hse`, with 13 SRAMs and the control, and eight copies of one
 hardened partition, `hse_lane`.
 
-![Routed top (seventh run): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
+![Routed top (ninth run; signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
 **Status: the lane is signed off; the top is not.** The ninth run, one `make signoff` from a clean
-checkout (a clone of 9c9030f brought to 7459c4f during the lane's detailed route, before any stage
-that reads a changed file; runs/lane-routing.rst), built the lane with its threshold ECO, and its
-sign-off from the project's root with the locked limits compared gives **SIGNOFF PASS for hse_lane**
-(26 checks; setup +17.5 ps at SS, hold +12.2 ps at FF). No sign-off of that run's top is recorded yet;
-the top's figures below are those of the eighth run (a clean clone of d910cbc brought to efea5cc
-before its routed ECO; runs/top-closure.rst): SIGNOFF OPEN with 26 checks passing, open: setup at SS
--8.0 ps on 2 paths from the input port stamp_ready[4] to a clock gate enable, and levels (its lane was
-open then). The flow had timed that path at +1.0 ps, because its sessions read the SDC before the
-parasitics, so that the register taken as the mean clock arrival for the port budgets was 9 ps early;
-the flow now reads them in sign-off's order (7459c4f, runs/top-closure.rst). Hold is met in every mode
-and corner at both levels; on the eighth run's top the port registers' skew is 25.4 ps at SS against
-45.45 ps, the clock pin slew 53.1 ps at TT, and DRC, LVS, routing, ir (1.99% VDD), equivalence, rtl
-proofs, gate simulation, mutants and coverage pass.
+checkout (a clone of 9c9030f brought forward while it ran, each time before any stage that read a
+changed file, to 5b369f6; runs/lane-routing.rst, runs/top-closure.rst), built both levels from RTL to
+GDS. Sign-off of its layouts from the project's root, with the locked limits compared: **SIGNOFF PASS
+for hse_lane** (26 checks; setup +17.5 ps at SS, hold +12.2 ps at FF), and **SIGNOFF OPEN for hse**,
+open on three items, each listed in `signoff/pending`: output setup at SS of -2.6 ps on scan_out[13]
+in func mode (slack), three pins over the 320 ps slew limit at SS on scan hops (electrical, worst
+357.3 ps), and one clock pin of 10,960 at 62.3 ps at TT against 60 ps (clocks). The eighth run's miss
+at the clock gate enable (-8.0 ps) is gone: the flow had read the SDC before the parasitics, which put
+every input budget 9 ps early in its own sessions, and now reads them in sign-off's order (7459c4f).
+Hold is met at both levels in every mode and corner (top: +1.9 ps at SS, +1.4 ps at FF); the top's
+port registers are within 26.5 ps of their mean at SS against 45.45 ps; DRC, LVS, routing, ir (1.98%
+VDD), equivalence, rtl proofs, gate simulation, mutants and coverage pass at both levels. Setup
+through and into the scan lockup latches is declared false in func mode (constraints/hse.func.sdc,
+with its proof); the ninth run's top missed it by 30.7 ps at one latch without that exception.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, fully covered tiles | 35 clocks per tile or fewer | 34.55 (SLOTS = 2), 38.39 (SLOTS = 1) | bench workload run; runs/lane-synthesis-and-placement.rst |
 | bench on RTL, both levels | every run passes | 11 top runs and 4 lane runs pass | `make ci-function` |
-| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels, eighth run |
+| gate simulation, synthesized and final netlists | every run passes | lane 22 of 22, top 22 of 22 | sign-off runs of both levels, ninth run |
 | coverage | 90% lines and branches | 100% and 100% at both levels | `make ci-function` |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 | `make ci-function`, sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (survivor: the urgent flag's reset value in hse_sched_stack.sv); lane 29 of 30 and 20 of 20 (survivor: hse_lane_skid.sv:63, slot bit 1, unused with SLOTS = 2) | sign-off runs, ninth run |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, lock compared | ninth run (lane of a clean checkout of 7459c4f), `signoff run signoff/hse_lane.toml`; runs/lane-routing.rst |
 | lane setup and hold, every mode and corner | 0 or more | setup +17.5 ps at SS, +81.1 ps at TT, +109.9 ps at FF; hold +30.2 ps at SS, +23.7 ps at TT, +12.2 ps at FF | lane sign-off (slack), ninth run |
 | lane slew | 320 ps | met, worst 302.4 ps at SS | lane sign-off (electrical), ninth run |
 | lane static drop | 0.5% per rail | 0.35% VDD, 0.30% VSS | lane sign-off (ir), ninth run |
 | lane cells | 25,000 (estimate) | 32,476 at synthesis | runs/lane-synthesis-and-placement.rst |
-| lane utilization | 58% placed | 57.5% placed, 64.4% routed | `make check-floorplan-final` |
-| SLVT share | 32% or less | lane 17.9% of 37,150 cells, top 0.0% of 61,546 cells | `make check-vt-mix`, eighth run |
-| lane clock skew | 45 ps or less | 40.6 ps on the eighth run's lane (the lane of 3d34c49: 49.9 ps) | `make check-clock-tree`, eighth run |
+| lane utilization | 58% placed | 58% placed, 64.2% routed | `make check-floorplan-final`, ninth run |
+| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,238 cells | `make check-vt-mix`, ninth run |
+| lane clock skew | 45 ps or less | 40.6 ps | `make check-clock-tree`, ninth run |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| scan shift | every chain flushes | lane 2 chains (1,882 flops each), top 16 chains (2,253 to 2,732 flops each) on the final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top`, eighth run |
+| scan shift | every chain flushes | lane 2 chains (1,882 flops each), top 16 chains (2,253 to 2,709 flops each) on the final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top`, ninth run |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
-| flat timing, both levels | 0 or more | func slow: setup -8.0 ps (the path that sign-off fails), hold +9.1 ps; func fast: setup +96.6 ps, hold +1.3 ps (on the flow's SPEF); shift slow: setup +164.9 ps, hold +9.1 ps; shift fast: setup +440.0 ps, hold +1.3 ps | `make flat-timing` in the eighth run |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 pass; open: slack (setup -8.0 ps at SS, 2 endpoints) and levels (the lane open); make signoff's own run, with the pending rows of efea5cc, gave FAIL on stale rows for clocks and electrical | eighth run's sign-off, again with the present pending rows; runs/top-closure.rst |
-| top setup, every mode and corner | 0 or more | -8.0 ps at SS, stamp_ready[4] to a clock gate enable (miss, 2 endpoints); +15.4 ps at TT, +96.6 ps at FF; output setup +12.8 ps at SS | top sign-off (slack), eighth run |
-| top hold | 0 or more | met: +9.1 ps at SS, +5.7 ps at TT, +1.3 ps at FF | top sign-off (slack), eighth run |
-| top slew | 320 ps | met at every corner, worst 299.1 ps at SS | top sign-off (electrical), eighth run |
-| top port register skew | 45.45 ps | 25.4 ps at SS, 20.5 ps at TT, 23.2 ps at FF | top sign-off (clocks), eighth run |
-| lane taps against the top's mean arrival | within 30 ps | -2.2 to -19.7 ps | `make check-clock-tree`, eighth run |
-| top port registers against their mean (plan) | within 30 ps | worst -25.0 ps, 0 of 1,025 over | `make check-clock-tree`, eighth run |
-| top clock pin slew at TT | 60 ps | 53.1 ps | top sign-off (clocks), eighth run |
-| top static drop | 2.0% per rail | 1.99% VDD, 1.31% VSS | top sign-off (ir), eighth run |
-| top DRC, LVS | clean | pass | top sign-off, eighth run |
-| top routing | no violations | 0 | top sign-off (routing), eighth run |
-| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside) | top sign-off (size), eighth run |
-| top global route overflow | none | 0 | flow's global route log, eighth run |
-| channels between lanes | 12 um or less | 7.677 um (rebuilt lane; 7.686 um with the lane of 3d34c49) | `make check-floorplan-final`, eighth run |
+| flat timing, both levels | 0 or more | func slow: setup -30.7 ps (scan_lockup_15_0/D, with the SDC of 5b369f6, before setup into the lockup latches was declared false in func mode), hold +1.9 ps; func fast: setup 0.0 ps (latch endpoints), hold +1.4 ps | `make flat-timing` in the ninth run |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: slack, electrical, clocks (below) | ninth run, `signoff run signoff/hse.toml`; runs/top-closure.rst |
+| top setup, every mode and corner | 0 or more | register paths met at every corner (0.0 ps at SS, TT and FF on latch endpoints that borrow); output setup -2.6 ps at SS on scan_out[13] in func mode (miss), +127.0 ps at TT; shift mode +157.9 ps at SS | top sign-off (slack), ninth run |
+| top hold | 0 or more | met: +1.9 ps at SS, +1.6 ps at TT, +1.4 ps at FF | top sign-off (slack), ninth run |
+| top slew | 320 ps | 3 pins over at SS, worst 357.3 ps (wire7661/A, a scan hop; miss); 2 at TT and FF | top sign-off (electrical), ninth run |
+| top port register skew | 45.45 ps | 26.5 ps at SS, 22.7 ps at TT, 20.7 ps at FF | top sign-off (clocks), ninth run |
+| lane taps against the top's mean arrival | within 30 ps | -0.8 to -22.6 ps | `make check-clock-tree`, ninth run |
+| top port registers against their mean (plan) | within 30 ps | worst -26.1 ps, 0 of 1,026 over | `make check-clock-tree`, ninth run |
+| top clock pin slew at TT | 60 ps | 62.3 ps on 1 of 10,960 pins (g_column[2].u_collector/hold; miss) | top sign-off (clocks), ninth run |
+| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir), ninth run |
+| top DRC, LVS | clean | pass | top sign-off, ninth run |
+| top routing | no violations | 0 | top sign-off (routing), ninth run |
+| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside) | top sign-off (size), ninth run |
+| top global route overflow | none | 0 | flow's global route log, ninth run |
+| channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final`, ninth run |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with its figure, in `signoff/pending`: the top's setup at SS on the path from stamp_ready[4] to a clock gate enable (-8.0 ps, eighth run).
+Open, with their figures, in `signoff/pending`: the top's output setup on scan_out[13] (-2.6 ps at SS), its slew on three scan-hop pins (357.3 ps at SS) and one clock pin's slew (62.3 ps at TT), all from the ninth run.
 The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
 command's ir check at each level against each level's locked limit, so the project has no script of
 its own for it.
