@@ -46,7 +46,7 @@ with its proof); the ninth run's top missed it by 30.7 ps at one latch without t
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
 | flat timing, both levels | 0 or more | func slow: setup -30.7 ps (scan_lockup_15_0/D, with the SDC of 5b369f6, before setup into the lockup latches was declared false in func mode), hold +1.9 ps; func fast: setup 0.0 ps (latch endpoints), hold +1.4 ps | `make flat-timing` in the ninth run |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: slack, electrical, clocks (below) | ninth run, `signoff run signoff/hse.toml`; runs/top-closure.rst |
-| top setup, every mode and corner | 0 or more | register paths met at every corner (0.0 ps at SS, TT and FF on latch endpoints that borrow); output setup -2.6 ps at SS on scan_out[13] in func mode (miss), +127.0 ps at TT; shift mode +157.9 ps at SS | top sign-off (slack), ninth run |
+| top setup, every mode and corner | 0 or more | func SS: -2.6 ps on the output scan_out[13] (miss), register paths +1.1 ps (u_intake/dispatch_seq[5] to g_column[7].enter_item[29]); func TT +127.0 ps, FF +204.7 ps; shift SS +157.9 ps | top sign-off (slack), ninth run |
 | top hold | 0 or more | met: +1.9 ps at SS, +1.6 ps at TT, +1.4 ps at FF | top sign-off (slack), ninth run |
 | top slew | 320 ps | 3 pins over at SS, worst 357.3 ps (wire7661/A, a scan hop; miss); 2 at TT and FF | top sign-off (electrical), ninth run |
 | top port register skew | 45.45 ps | 26.5 ps at SS, 22.7 ps at TT, 20.7 ps at FF | top sign-off (clocks), ninth run |
