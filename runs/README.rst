@@ -253,6 +253,61 @@ area of the level (macros and lanes left out).
      - 0
      - n/a
      - lane-routing.rst
+   * - eighth run: make signoff from a clean checkout, lane
+     - hse_lane
+     - clean clone of d910cbc
+     - GDS and sign-off (FAIL, 25 pass; OPEN again with its pending row)
+     - -2.65 (sign-off)
+     - -0.009 (sign-off)
+     - +30.9 (sign-off, SS), +12.2 (FF)
+     - 0
+     - 0
+     - n/a
+     - lane-routing.rst
+   * - eighth run: make signoff from a clean checkout, top
+     - hse
+     - clean clone of d910cbc, routed ECO of efea5cc
+     - GDS and sign-off (FAIL, 25 pass; OPEN, 26 pass, with its pending rows)
+     - -8.0 (sign-off, stamp_ready[4] to a clock gate enable)
+     - -0.008 (sign-off)
+     - +9.1 (sign-off, SS), +1.3 (FF)
+     - 0
+     - 0
+     - 8,527.1 (sign-off)
+     - top-closure.rst
+   * - top, trial: routed ECO with the parasitics read first and setup to 10 ps, on the eighth run's layout
+     - hse
+     - 7459c4f
+     - GDS (flow sessions and an OpenSTA session in sign-off's order)
+     - -11.8 (own sta, u_intake/g_quad[1].farther[7])
+     - n/a
+     - +7.1 (SS), +2.1 (FF)
+     - 0
+     - 0
+     - n/a
+     - top-closure.rst
+   * - ninth run: make signoff from a clean checkout, lane
+     - hse_lane
+     - clean clone of 9c9030f, lane stages as of 7459c4f
+     - GDS and sign-off (PASS, 26 pass, lock compared)
+     - +17.5 (sign-off)
+     - 0 (sign-off)
+     - +30.2 (sign-off, SS), +12.2 (FF)
+     - 0
+     - 0
+     - 4,891.1 (sign-off)
+     - lane-routing.rst, signoff.csv
+   * - ninth run: make signoff from a clean checkout, top
+     - hse
+     - clean clone of 9c9030f brought to 5b369f6; sign-off with the SDC and pending rows of the commit after it
+     - GDS and sign-off (OPEN, 26 pass, lock compared; open: slack, clocks, electrical)
+     - -2.6 (sign-off, scan_out[13]); registers +1.1
+     - -0.003 (sign-off)
+     - +1.9 (sign-off, SS), +1.4 (FF)
+     - 0
+     - 0
+     - 8,507.6 (sign-off)
+     - top-closure.rst, signoff.csv
 
 Records:
 
@@ -268,6 +323,6 @@ Records:
 - top-routing.rst: the lanes moved onto the M5 track grid for pin access, the first detailed route,
   which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
 - top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
-  fourth to seventh runs to GDS and their sign-off, the routed ECO stage and its trials, and the
-  corrected flat timing.
+  fourth to ninth runs to GDS and their sign-off, the routed ECO stage and its trials, the corrected
+  flat timing, and why the flow read input paths 9 ps better than sign-off.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.
