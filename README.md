@@ -12,8 +12,8 @@ hardened partition, `hse_lane`.
 **Status: the lane is signed off; the top is not.** The ninth run, one `make signoff` from a clean
 checkout (a clone of 9c9030f brought forward while it ran, each time before any stage that read a
 changed file, to 5b369f6; runs/lane-routing.rst, runs/top-closure.rst), built both levels from RTL to
-GDS. Sign-off of its layouts from the project's root, with the locked limits compared: **SIGNOFF PASS
-for hse_lane** (26 checks; setup +17.5 ps at SS, hold +12.2 ps at FF), and **SIGNOFF OPEN for hse**,
+GDS. Sign-off of its layouts from the project's root (the lane at 4933a62, the top at 5edc17d with
+its func SDC and pending rows), with the locked limits compared: **SIGNOFF PASS for hse_lane** (26 checks; setup +17.5 ps at SS, hold +12.2 ps at FF), and **SIGNOFF OPEN for hse**,
 open on three items, each listed in `signoff/pending`: output setup at SS of -2.6 ps on scan_out[13]
 in func mode (slack), three pins over the 320 ps slew limit at SS on scan hops (electrical, worst
 357.3 ps), and one clock pin of 10,960 at 62.3 ps at TT against 60 ps (clocks). The eighth run's miss
