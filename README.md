@@ -44,7 +44,7 @@ with its proof); the ninth run's top missed it by 30.7 ps at one latch without t
 | scan shift | every chain flushes | lane 2 chains (1,882 flops each), top 16 chains (2,253 to 2,709 flops each) on the final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top`, ninth run |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
-| flat timing, both levels | 0 or more | func slow: setup -30.7 ps (scan_lockup_15_0/D, with the SDC of 5b369f6, before setup into the lockup latches was declared false in func mode), hold +1.9 ps; func fast: setup 0.0 ps (latch endpoints), hold +1.4 ps | `make flat-timing` in the ninth run |
+| flat timing, both levels | 0 or more | func slow: setup -30.7 ps (scan_lockup_15_0/D, with the SDC of 5b369f6, before setup into the lockup latches was declared false in func mode), hold +1.9 ps; func fast: setup 0.0 ps (latch endpoints), hold +1.4 ps; shift slow: setup +157.9 ps, hold +1.9 ps; shift fast: setup +438.6 ps, hold +1.4 ps | `make flat-timing` in the ninth run |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: slack, electrical, clocks (below) | ninth run, `signoff run signoff/hse.toml`; runs/top-closure.rst |
 | top setup, every mode and corner | 0 or more | func SS: -2.6 ps on the output scan_out[13] (miss), register paths +1.1 ps (u_intake/dispatch_seq[5] to g_column[7].enter_item[29]); func TT +127.0 ps, FF +204.7 ps; shift SS +157.9 ps | top sign-off (slack), ninth run |
 | top hold | 0 or more | met: +1.9 ps at SS, +1.6 ps at TT, +1.4 ps at FF | top sign-off (slack), ninth run |
