@@ -143,6 +143,8 @@ signoff-build:
 	$(MAKE) hse-vt-eco
 	$(MAKE) hse-eco-sizing
 	$(MAKE) hse-vt-eco
+	$(MAKE) hse-route-patch
+	$(MAKE) hse-vt-eco
 	$(MAKE) hse-views
 	$(MAKE) handoff
 

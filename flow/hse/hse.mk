@@ -14,7 +14,7 @@ HSE_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
   $(HSE_ORFS_ARGS)
 
-.PHONY: hse-synth hse-floorplan hse-place hse-global-route hse-grt-hold hse-final hse-eco hse-eco-sizing hse-route-fix hse-vt-eco hse-views hse-power-sources hse-detail-place hse-drop hse-placed-timing hse-clean
+.PHONY: hse-synth hse-floorplan hse-place hse-global-route hse-grt-hold hse-final hse-eco hse-eco-sizing hse-route-fix hse-route-patch hse-vt-eco hse-views hse-power-sources hse-detail-place hse-drop hse-placed-timing hse-clean
 
 hse-synth:
 	$(HSE_ORFS) synth
@@ -130,6 +130,25 @@ hse-route-fix:
 	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_route_fix.md5 && \
 	   for stage in $$(cat route_fix_stages.txt); do cp 6_route_fix.md5 $$stage.md5; done); \
 	fi
+# route patch of the final top (hse_route_patch.tcl): the wire edits of route_patch.txt, each
+# with its reason there, then the final report and GDS again. It changes no cell, so the checksums
+# of the routed ECO's rounds, where they matched the layout it started from, are moved to its
+# result, and its own keeps it from running twice; it fails, and changes nothing, when the layout
+# does not hold a wire that it is to remove. The threshold ECO runs after it, since the parasitics
+# of the patched nets change.
+hse-route-patch:
+	if ! (cd $(HSE_BUILD)/results && md5sum --status -c 6_route_patch.md5 2>/dev/null); then \
+	  $(HSE_ORFS) vars && \
+	  (cd $(HSE_BUILD)/results && for stage in 6_eco 6_eco_sizing; do \
+	     md5sum --status -c $$stage.md5 2>/dev/null && echo $$stage; done > route_patch_stages.txt) && \
+	  (cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && \
+	   ROUTE_PATCH=$(HSE_ROOT)/flow/hse/route_patch.txt \
+	   openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_route_patch.tcl \
+	   > $(HSE_BUILD)/logs/6_route_patch.log) && \
+	  $(HSE_ORFS) do-6_report do-gds && \
+	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_route_patch.md5 && \
+	   for stage in $$(cat route_patch_stages.txt); do cp 6_route_patch.md5 $$stage.md5; done); \
+	fi
 # threshold-swap ECO of the routed top (hse_vt_eco.tcl), one corner a session, then its final
 # report and GDS again; its checksum of 6_final.odb keeps it from running twice on one layout, and
 # where it ran on the routed ECO's result, it notes its own result as the routed ECO's too
@@ -142,6 +161,7 @@ hse-vt-eco:
 	  routed_eco=$$(cd $(HSE_BUILD)/results && md5sum --status -c 6_eco.md5 2>/dev/null && echo yes); \
 	  sizing_eco=$$(cd $(HSE_BUILD)/results && md5sum --status -c 6_eco_sizing.md5 2>/dev/null && echo yes); \
 	  route_fix=$$(cd $(HSE_BUILD)/results && md5sum --status -c 6_route_fix.md5 2>/dev/null && echo yes); \
+	  route_patch=$$(cd $(HSE_BUILD)/results && md5sum --status -c 6_route_patch.md5 2>/dev/null && echo yes); \
 	  $(HSE_ORFS) vars && \
 	  ($(call hse_vt_eco,hold_paths,fast)) && ($(call hse_vt_eco,swap,slow)) && \
 	  ($(call hse_vt_eco,check,fast)) && \
@@ -149,7 +169,8 @@ hse-vt-eco:
 	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_vt_eco.md5 && \
 	   if [ "$$routed_eco" = yes ]; then cp 6_vt_eco.md5 6_eco.md5; fi; \
 	   if [ "$$sizing_eco" = yes ]; then cp 6_vt_eco.md5 6_eco_sizing.md5; fi; \
-	   if [ "$$route_fix" = yes ]; then cp 6_vt_eco.md5 6_route_fix.md5; fi); \
+	   if [ "$$route_fix" = yes ]; then cp 6_vt_eco.md5 6_route_fix.md5; fi; \
+	   if [ "$$route_patch" = yes ]; then cp 6_vt_eco.md5 6_route_patch.md5; fi); \
 	fi
 
 # timing views and abstract of the routed top for chip integration, one corner a session
