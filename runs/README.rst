@@ -321,6 +321,18 @@ area of the level (macros and lanes left out).
      - 8,510.3 (sign-off)
      - top-closure.rst, signoff.csv
 
+   * - route patch of the second round's layout (one M2 jog moved onto its flop's SE pin)
+     - hse
+     - f033a05 on the same copy; sign-off at f033a05 with no pending rows
+     - GDS and sign-off (PASS, 30 checks, lock compared)
+     - +10.2 (sign-off)
+     - 0 (sign-off)
+     - +7.5 (sign-off, SS), +1.4 (FF)
+     - 0 (ninth run's global route)
+     - 0 (225 of 1,122 windows)
+     - 8,510.3 (sign-off)
+     - top-closure.rst, signoff.csv
+
 Records:
 
 - lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of
@@ -336,6 +348,6 @@ Records:
   which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
 - top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
   fourth to ninth runs to GDS and their sign-off, the routed ECO stage and its trials, its second
-  round on the ninth run's top and the route fix, the corrected flat timing, and why the flow read
-  input paths 9 ps better than sign-off.
+  round on the ninth run's top, the route fix and the route patch that closed the top, the
+  corrected flat timing, and why the flow read input paths 9 ps better than sign-off.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

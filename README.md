@@ -7,27 +7,26 @@ minimum depth to the pixel back end over eight stamp links. It is built for 1.1 
 0.63 V, 100 C on ASAP7: one top level, `hse`, with 13 SRAMs and the control, and eight copies of one
 hardened partition, `hse_lane`.
 
-![Routed top (second routed ECO round on the ninth run's top; signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
+![Routed top (the ninth run's top after the second routed ECO round and the route patch; signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
-**Status: the lane is signed off; the top is not, on one routing spot.** The ninth run, one `make
-signoff` from a clean checkout (a clone of 9c9030f brought forward while it ran, each time before any
-stage that read a changed file, to 5b369f6; runs/lane-routing.rst, runs/top-closure.rst), built both
-levels from RTL to GDS: **SIGNOFF PASS for hse_lane** (26 checks, locked limits compared; setup +17.5
-ps at SS, hold +12.2 ps at FF). Its top missed three items (scan_out[13] setup, two scan-hop slews,
-one clock pin's slew), all on nets that the routed ECO had made without parasitics. The routed ECO's
-second round (`make hse-eco-sizing`, 6d97fb9), run on a copy of that top, repairs by sizing alone so
-that every net keeps its parasitics, and its layout's sign-off (build/signoff/hse10o, the project's
-root at 6cca9c3, locked limits compared) passes 27 checks, slack, electrical and clocks among them:
-**SIGNOFF OPEN for hse**, open on routing and drc at one spot, an M2 corner-to-corner spacing
-violation on scan_enable_leaf_444_net (listed in `signoff/pending`; the same layout's run without
-that row, build/signoff/hse10 at 5f35d0f, failed on those two alone). Setup is met at every corner (+10.2 ps at SS),
-hold too (+7.5 ps at SS, +1.4 ps at FF), slew at most 308.1 ps against 320, clock pin slew 57.2 ps at
-TT against 60, port registers within 27.0 ps of their mean against 45.45; LVS, ir (1.98% VDD),
-equivalence, gate simulation, mutants and coverage pass. The route fix stage for that spot
-(`make hse-route-fix`, not part of `make signoff`) has not yet given a clean layout: routed again in
-the router's initial iteration alone, the net met VSS on M3 at two points, and with two iterations
-the router stopped on pins without access point, or, with those nets unrouted too, counted 1,482
-violations of its own (runs/top-closure.rst).
+**Status: both levels are signed off (SIGNOFF PASS for hse_lane and for hse).** The ninth run, one
+`make signoff` from a clean checkout (a clone of 9c9030f brought forward while it ran, each time
+before any stage that read a changed file, to 5b369f6; runs/lane-routing.rst, runs/top-closure.rst),
+built both levels from RTL to GDS: **SIGNOFF PASS for hse_lane** (26 checks, locked limits compared;
+setup +17.5 ps at SS, hold +12.2 ps at FF). Its top missed three items, all on nets that the routed
+ECO had made without parasitics. On a copy of that top, the routed ECO's second round (`make
+hse-eco-sizing`, 6d97fb9), which repairs by sizing alone so that every net keeps its parasitics, and
+the route patch (`make hse-route-patch`, f033a05), which moves one M2 jog of scan_enable_leaf_444_net
+that sat 19.7 nm corner to corner from its flop's SE pin, give a layout whose sign-off
+(build/signoff/hse11, the project's root at f033a05 with no pending rows, locked limits compared) is
+**SIGNOFF PASS for hse**, 30 checks passing: setup met at every corner (+10.2 ps at SS), hold too
+(+7.5 ps at SS, +1.4 ps at FF), slew at most 308.1 ps against 320, clock pin slew 57.2 ps at TT
+against 60, port registers within 27.0 ps of their mean against 45.45, routing and DRC clean (the
+deck, as sign-off runs it, on 225 of the die's 1,122 windows), LVS, ir (1.98% VDD), equivalence, gate
+simulation, mutants and coverage. Each of those stages ran with the committed scripts on that copy;
+one `make signoff` that runs them all in order from a clean checkout of f033a05 was started beside
+that work and had not finished at this commit. Thin margins: hold +1.4 ps at FF, slew 308.1 ps of
+320, top static drop 1.98% of 2.0%.
 Setup through and into the scan lockup latches is declared false in func mode (constraints/hse.func.sdc,
 with its proof).
 
@@ -44,34 +43,32 @@ with its proof).
 | lane static drop | 0.5% per rail | 0.35% VDD, 0.30% VSS | lane sign-off (ir), ninth run |
 | lane cells | 25,000 (estimate) | 32,476 at synthesis | runs/lane-synthesis-and-placement.rst |
 | lane utilization | 58% placed | 58% placed, 64.2% routed | `make check-floorplan-final`, ninth run |
-| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,256 cells | `make check-vt-mix`, ninth run (lane) and the second ECO round's layout (top) |
+| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,256 cells | `make check-vt-mix`, ninth run (lane) and the patched top (f033a05) |
 | lane clock skew | 45 ps or less | 40.6 ps | `make check-clock-tree`, ninth run |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| scan shift | every chain flushes | lane 2 chains (1,882 flops each), top 16 chains (2,253 to 2,709 flops each) on the final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top`, ninth run and the second ECO round's layout |
+| scan shift | every chain flushes | lane 2 chains (1,882 flops each), top 16 chains (2,253 to 2,709 flops each) on the final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top`, ninth run's lane and the patched top (f033a05) |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | flat timing, lane | 0 or more | setup +4.9 ps, hold +8.5 ps | `make flat-timing FLAT_LEVEL=hse_lane` (before the ECO) |
-| flat timing, both levels | 0 or more | func slow: setup +10.2 ps, hold +7.5 ps; func fast: setup +221.2 ps, hold +1.4 ps; shift slow: setup +157.9 ps, hold +7.5 ps; shift fast: setup +438.7 ps, hold +1.4 ps | `make flat-timing` on the second ECO round's sign-off (FLAT_TOP_DIR=build/signoff/hse10) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passing; open: routing and drc on one spot (below) | second ECO round's layout, `signoff run signoff/hse.toml` (build/signoff/hse10o, 6cca9c3); runs/top-closure.rst |
-| top setup, every mode and corner | 0 or more | func SS +10.2 ps (stamp_ready[6] to g_column[6].u_collector/stamp_data[2]), outputs +26.4 ps (scan_out[11]); func TT +153.7 ps, FF +221.2 ps; shift SS +157.9 ps | top sign-off (slack), second ECO round |
-| top hold | 0 or more | met: +7.5 ps at SS, +6.6 ps at TT, +1.4 ps at FF | top sign-off (slack), second ECO round |
-| top slew | 320 ps | met, worst 308.1 ps at SS (wire7661/A, the far end of a net over lane 3) | top sign-off (electrical), second ECO round |
-| top port register skew | 45.45 ps | 27.0 ps at SS, 22.2 ps at TT, 20.2 ps at FF | top sign-off (clocks), second ECO round |
-| lane taps against the top's mean arrival | within 30 ps | -1.5 to -22.7 ps | `make check-clock-tree` on the second ECO round's layout |
-| top port registers against their mean (plan) | within 30 ps | worst -26.6 ps, 0 of 1,026 over | `make check-clock-tree` on the second ECO round's layout |
-| top clock pin slew at TT | 60 ps | 57.2 ps (u_status/stamp_seen[7]) | top sign-off (clocks), second ECO round |
-| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir), second ECO round |
-| top DRC, LVS | clean | DRC: 1 violation, M2.S.6 at 116.31, 129.12 um (miss; the deck ran on 225 of the die's 1,122 windows, as sign-off draws them); LVS passes | top sign-off, second ECO round |
-| top routing | no violations | 1: corner spacing on M2, scan_enable_leaf_444_net alone, at the same spot (miss) | top sign-off (routing), second ECO round |
-| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside) | top sign-off (size), second ECO round |
+| flat timing, both levels | 0 or more | func slow: setup +10.2 ps, hold +7.5 ps; func fast: setup +221.2 ps, hold +1.4 ps; shift slow: setup +157.9 ps, hold +7.5 ps; shift fast: setup +438.7 ps, hold +1.4 ps | `make flat-timing` on the patched top's sign-off (build/signoff/hse11, f033a05) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock compared | the ninth run's top after the second ECO round and the route patch, `signoff run signoff/hse.toml` (build/signoff/hse11, f033a05, no pending rows); runs/top-closure.rst |
+| top setup, every mode and corner | 0 or more | func SS +10.2 ps (stamp_ready[6] to g_column[6].u_collector/stamp_data[2]), outputs +26.4 ps (scan_out[11]); func TT +153.7 ps, FF +221.2 ps; shift SS +157.9 ps | top sign-off (slack), patched top (build/signoff/hse11) |
+| top hold | 0 or more | met: +7.5 ps at SS, +6.6 ps at TT, +1.4 ps at FF | top sign-off (slack), patched top (build/signoff/hse11) |
+| top slew | 320 ps | met, worst 308.1 ps at SS (wire7661/A, the far end of a net over lane 3) | top sign-off (electrical), patched top (build/signoff/hse11) |
+| top port register skew | 45.45 ps | 27.0 ps at SS, 22.2 ps at TT, 20.2 ps at FF | top sign-off (clocks), patched top (build/signoff/hse11) |
+| lane taps against the top's mean arrival | within 30 ps | -1.5 to -22.7 ps | `make check-clock-tree` on the patched top (f033a05) |
+| top port registers against their mean (plan) | within 30 ps | worst -26.6 ps, 0 of 1,026 over | `make check-clock-tree` on the patched top (f033a05) |
+| top clock pin slew at TT | 60 ps | 57.2 ps (u_status/stamp_seen[7]) | top sign-off (clocks), patched top (build/signoff/hse11) |
+| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir), patched top (build/signoff/hse11) |
+| top DRC, LVS | clean | DRC 0 violations (the deck ran on 225 of the die's 1,122 windows, as sign-off draws them); LVS passes | top sign-off, patched top (build/signoff/hse11) |
+| top routing | no violations | 0 violations, 0 opens, 0 shorts | top sign-off (routing), patched top (build/signoff/hse11) |
+| top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside) | top sign-off (size), patched top (build/signoff/hse11) |
 | top global route overflow | none | 0 | flow's global route log, ninth run |
 | channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final`, ninth run |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
-Open, with its figure, in `signoff/pending`: one M2 corner-to-corner spacing violation on the top
-(routing and drc, scan_enable_leaf_444_net at 116.31, 129.12 um), on the second ECO round's layout.
-The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by the sign-off
-command's ir check at each level against each level's locked limit, so the project has no script of
-its own for it.
+Nothing is open in `signoff/pending`. The drop split between the levels (0.5% in the lane, 2.0% at
+the top) is judged by the sign-off command's ir check at each level against each level's locked
+limit, so the project has no script of its own for it.
 
 ## Tools
 
@@ -91,7 +88,8 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make hse-vt-eco` | threshold-swap ECO of the routed top (RVT and LVT twins only, no placement or routing change) in sessions of one corner each, then its final report and GDS (part of `make signoff`, before and after the routed ECO) |
 | `make hse-eco` | routed ECO of the top, first round (part of `make signoff`, between two rounds of the threshold ECO): a survey at FF that moves late clock branches over the tree's delay buffers, then at SS the same moves, delay in front of each lane's clock to within 22 ps of the top's mean, a buffer on each clock leaf whose port registers come more than 25 ps early, slew and capacitance repair with long-wire buffers of BUFx4 or larger, delay buffers in front of each register endpoint and lane input short of 5 ps of hold at SS or, estimated, at FF, setup repair to 10 ps, and a detailed route of the whole top on its global route; then its final report and GDS; every session reads the parasitics before the SDC, as sign-off does |
 | `make hse-eco-sizing` | second round of the routed ECO, on the first round's result (part of `make signoff`, followed by the threshold ECO): the same survey and steps, but slew and setup repaired by sizing alone (slew: each driver up its family until its pins are 15% under 320 ps; setup: repair_timing without buffering, cloning or buffer removal, then the cells of each remaining endpoint's worst data path tried at every size, clock network and hold buffers left alone), port registers brought within 30 ps of their mean and lanes within 28 ps, clock leaves sized from 80 ps at SS; every net keeps its routed parasitics except those of the new hold buffers |
-| `make hse-route-fix` | routes again each net of flow/hse/route_fix_nets.txt that the router's own check names, then fails if the check still names one; not part of `make signoff`, since it has not yet cleaned its one net |
+| `make hse-route-fix` | routes again each net of flow/hse/route_fix_nets.txt that the router's own check names, then fails if the check still names one; not part of `make signoff`: on the second round's layout the router did not end clean in four tries |
+| `make hse-route-patch` | the wire edits of flow/hse/route_patch.txt, each with its reason, made on the routed top's database statement by statement and read back from a DEF, then its final report and GDS (part of `make signoff`, after the second round of the routed ECO and before the last threshold ECO); fails when a wire to remove is not there |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in build/handoff |
 | `make place` | both levels to placement, the top's placed timing and its drop estimate |
 | `make check-vt-mix`, `check-slices`, `check-clock-tree`, `check-floorplan-final`, each also as `-fault` | the project's checks of the final layouts |
