@@ -131,11 +131,12 @@ hse-route-fix:
 	   for stage in $$(cat route_fix_stages.txt); do cp 6_route_fix.md5 $$stage.md5; done); \
 	fi
 # route patch of the final top (hse_route_patch.tcl): the wire edits of route_patch.txt, each
-# with its reason there, then the final report and GDS again. It changes no cell, so the checksums
-# of the routed ECO's rounds, where they matched the layout it started from, are moved to its
-# result, and its own keeps it from running twice; it fails, and changes nothing, when the layout
-# does not hold a wire that it is to remove. The threshold ECO runs after it, since the parasitics
-# of the patched nets change.
+# with its reason there, then the final report and GDS again where it edited a net. It changes no
+# cell, so the checksums of the routed ECO's rounds, where they matched the layout it started from,
+# are moved to its result, and its own keeps it from running twice. It fails, and changes nothing,
+# when a net holds some of the wires that it is to remove but not all; a net that holds none of them
+# was routed otherwise, and the stage prints that its edits are left out. The threshold ECO runs
+# after it, since the parasitics of the patched nets change.
 hse-route-patch:
 	if ! (cd $(HSE_BUILD)/results && md5sum --status -c 6_route_patch.md5 2>/dev/null); then \
 	  $(HSE_ORFS) vars && \
@@ -145,7 +146,8 @@ hse-route-patch:
 	   ROUTE_PATCH=$(HSE_ROOT)/flow/hse/route_patch.txt \
 	   openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_route_patch.tcl \
 	   > $(HSE_BUILD)/logs/6_route_patch.log) && \
-	  $(HSE_ORFS) do-6_report do-gds && \
+	  { grep "^route patch: .* left out" $(HSE_BUILD)/logs/6_route_patch.log || true; } && \
+	  if [ -f $(HSE_BUILD)/results/route_patch.changed ]; then $(HSE_ORFS) do-6_report do-gds; fi && \
 	  (cd $(HSE_BUILD)/results && md5sum 6_final.odb > 6_route_patch.md5 && \
 	   for stage in $$(cat route_patch_stages.txt); do cp 6_route_patch.md5 $$stage.md5; done); \
 	fi

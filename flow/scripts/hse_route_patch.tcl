@@ -6,10 +6,15 @@
 # they are exactly the database's own; the net's wires are then written again from that list,
 # without the removed statements and with the added ones, each statement a path of its own, as the
 # DEF reader does. A DEF written afterwards must hold the same list, or the patch fails. It also
-# fails when a statement to remove is not on the net, when a statement to add is on it already,
-# and on any DEF route syntax that it does not read.
+# fails when a net holds some of the statements to remove but not all, when a statement to add is
+# on it already, and on any DEF route syntax that it does not read.
 #
-# Writes 6_1_fill.odb for the flow's final report and GDS. No cell moves or changes.
+# The edits are written for one layout. A net that holds none of its statements to remove was routed
+# otherwise (a layout rebuilt from changed inputs), and its edits are left out, with a line that says
+# so; sign-off's routing and drc checks judge that layout as it is.
+#
+# Writes 6_1_fill.odb for the flow's final report and GDS, and the file route_patch.changed, when it
+# edited a net; nothing when it left every net out. No cell moves or changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -167,6 +172,8 @@ if {[dict size $patch] == 0} {
   error "route patch: $::env(ROUTE_PATCH) holds no edit"
 }
 
+set changed_flag $::env(RESULTS_DIR)/route_patch.changed
+file delete -force $changed_flag
 set before_def $::env(RESULTS_DIR)/route_patch_before.def
 set after_def $::env(RESULTS_DIR)/route_patch_after.def
 write_def $before_def
@@ -178,6 +185,29 @@ dict for {name edits} $patch {
   }
   set statements [::route_statements $before_def $name]
   set count [llength $statements]
+  set removes 0
+  set found 0
+  set adds 0
+  set present 0
+  foreach edit $edits {
+    lassign $edit action statement
+    if {$action eq "remove"} {
+      incr removes
+    } else {
+      incr adds
+    }
+    if {$statement in $statements} {
+      incr [expr {$action eq "remove" ? "found" : "present"}]
+    }
+  }
+  if {$removes > 0 && $found == 0} {
+    if {$adds > 0 && $present == $adds} {
+      puts "route patch: $name holds the patched wires already, and its edits are left out"
+    } else {
+      puts "route patch: $name holds none of its $removes statements to remove; this layout routed it otherwise, and its edits are left out"
+    }
+    continue
+  }
   foreach edit $edits {
     lassign $edit action statement
     set index [lsearch -exact $statements $statement]
@@ -208,7 +238,14 @@ dict for {name statements} $expected {
   puts "route patch: $name reads back as the patched list"
 }
 file delete $before_def $after_def
+if {[dict size $expected] == 0} {
+  puts "route patch: no net edited, the layout is left as it is"
+  exit 0
+}
 if {![design_is_routed]} {
   error "route patch: the top has unrouted nets after the patch"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set channel [open $changed_flag w]
+puts $channel "written by flow/scripts/hse_route_patch.tcl"
+close $channel
