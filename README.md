@@ -22,7 +22,7 @@ that sat 19.7 nm corner to corner from its flop's SE pin, give a layout whose si
 **SIGNOFF PASS for hse**, 30 checks passing: setup met at every corner (+10.2 ps at SS), hold too
 (+7.5 ps at SS, +1.4 ps at FF), slew at most 308.1 ps against 320, clock pin slew 57.2 ps at TT
 against 60, port registers within 27.0 ps of their mean against 45.45, routing and DRC clean (the
-deck, as sign-off runs it, on 225 of the die's 1,122 windows; about a third of the die in four
+deck, as sign-off runs it, on 225 of the die's 1,122 windows; about 37% of the die in six
 draws), LVS, ir (1.98% VDD), equivalence, gate
 simulation, mutants and coverage. Each of those stages ran with the committed scripts on that copy;
 one `make signoff` that runs them all in order from a clean checkout of f033a05 was started beside
@@ -60,7 +60,7 @@ with its proof).
 | top port registers against their mean (plan) | within 30 ps | worst -26.6 ps, 0 of 1,026 over | `make check-clock-tree` on the patched top (f033a05) |
 | top clock pin slew at TT | 60 ps | 57.2 ps (u_status/stamp_seen[7]) | top sign-off (clocks), patched top (build/signoff/hse11) |
 | top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir), patched top (build/signoff/hse11) |
-| top DRC, LVS | clean | DRC 0 violations (the deck ran on 225 of the die's 1,122 windows, as sign-off draws them; three more draws, 0 violations, about 376 distinct windows in all); LVS passes | top sign-off, patched top (build/signoff/hse11; `--only drc --seed 2, 3, 4`) |
+| top DRC, LVS | clean | DRC 0 violations (the deck ran on 225 of the die's 1,122 windows, as sign-off draws them; five more draws, 0 violations, about 419 distinct windows of 1,122 in all); LVS passes | top sign-off, patched top (build/signoff/hse11; `--only drc --seed 2` to `6`) |
 | top routing | no violations | 0 violations, 0 opens, 0 shorts | top sign-off (routing), patched top (build/signoff/hse11) |
 | top cells | 16,000 (estimate), 32,000 locked | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside) | top sign-off (size), patched top (build/signoff/hse11) |
 | top global route overflow | none | 0 | flow's global route log, ninth run |
