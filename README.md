@@ -9,7 +9,8 @@ hardened partition, `hse_lane`.
 
 ![Routed top (the ninth run's top after the second routed ECO round and the route patch; signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
-**Status: both levels are signed off (SIGNOFF PASS for hse_lane and for hse).** The ninth run, one
+**Status: both levels are signed off (SIGNOFF PASS for hse_lane and for hse); a rebuild of the
+signed top from the present commit by one command has not yet been shown.** The ninth run, one
 `make signoff` from a clean checkout (a clone of 9c9030f brought forward while it ran, each time
 before any stage that read a changed file, to 5b369f6; runs/lane-routing.rst, runs/top-closure.rst),
 built both levels from RTL to GDS: **SIGNOFF PASS for hse_lane** (26 checks, locked limits compared;
@@ -22,12 +23,19 @@ that sat 19.7 nm corner to corner from its flop's SE pin, give a layout whose si
 **SIGNOFF PASS for hse**, 30 checks passing: setup met at every corner (+10.2 ps at SS), hold too
 (+7.5 ps at SS, +1.4 ps at FF), slew at most 308.1 ps against 320, clock pin slew 57.2 ps at TT
 against 60, port registers within 27.0 ps of their mean against 45.45, routing and DRC clean (the
-deck, as sign-off runs it, on 225 of the die's 1,122 windows; about 37% of the die in six
-draws), LVS, ir (1.98% VDD), equivalence, gate
-simulation, mutants and coverage. Each of those stages ran with the committed scripts on that copy;
-one `make signoff` that runs them all in order from a clean checkout of f033a05 was started beside
-that work and had not finished at this commit. Thin margins: hold +1.4 ps at FF, slew 308.1 ps of
-320, top static drop 1.98% of 2.0%.
+deck, as sign-off runs it, on 225 of the die's 1,122 windows; about 37% of the die in six draws),
+LVS, ir (1.98% VDD), equivalence, gate simulation, mutants and coverage. Thin margins: hold +1.4 ps
+at FF, slew 308.1 ps of 320, top static drop 1.98% of 2.0%.
+
+Each stage after the ninth run ran with the committed scripts on that copy, but the ninth run built
+its top with the func SDC of 5b369f6, and the present one (5edc17d on) also declares setup into the
+lockup latches false. A `make signoff` from a clean checkout of f033a05 (brought forward to the
+present commit before any stage that reads a changed file) was started beside this work: its lane
+and placed top are the ninth run's bit for bit, its clock tree stage already differs (195 violating
+endpoints repaired after the tree, 196 in the ninth run), and it had not finished at this commit.
+Its top is therefore another layout, whose route of that net the patch is not written for; its
+verdict is open.
+
 Setup through and into the scan lockup latches is declared false in func mode (constraints/hse.func.sdc,
 with its proof).
 
