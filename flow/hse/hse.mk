@@ -121,7 +121,7 @@ hse-route-fix:
 	if ! (cd $(HSE_BUILD)/results && md5sum --status -c 6_route_fix.md5 2>/dev/null); then \
 	  $(HSE_ORFS) vars && \
 	  (cd $(HSE_BUILD)/results && for stage in 6_eco 6_eco_sizing; do \
-	     md5sum --status -c $$stage.md5 2>/dev/null && echo $$stage; done > route_fix_stages.txt) && \
+	     { md5sum --status -c $$stage.md5 2>/dev/null && echo $$stage || true; }; done > route_fix_stages.txt) && \
 	  (cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && \
 	   ROUTE_FIX_NETS=$(HSE_ROOT)/flow/hse/route_fix_nets.txt \
 	   openroad -no_init -no_splash -threads 12 -exit $(HSE_ROOT)/flow/scripts/hse_route_fix.tcl \
@@ -141,7 +141,7 @@ hse-route-patch:
 	if ! (cd $(HSE_BUILD)/results && md5sum --status -c 6_route_patch.md5 2>/dev/null); then \
 	  $(HSE_ORFS) vars && \
 	  (cd $(HSE_BUILD)/results && for stage in 6_eco 6_eco_sizing; do \
-	     md5sum --status -c $$stage.md5 2>/dev/null && echo $$stage; done > route_patch_stages.txt) && \
+	     { md5sum --status -c $$stage.md5 2>/dev/null && echo $$stage || true; }; done > route_patch_stages.txt) && \
 	  (cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && \
 	   ROUTE_PATCH=$(HSE_ROOT)/flow/hse/route_patch.txt \
 	   openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_route_patch.tcl \
