@@ -321,18 +321,6 @@ area of the level (macros and lanes left out).
      - 8,510.3 (sign-off)
      - top-closure.rst, signoff.csv
 
-   * - rebuild from a clean checkout (in progress)
-     - both
-     - clone of f033a05 brought forward to a849a2c
-     - top: first round of the routed ECO and its threshold ECO (second round not yet run)
-     - -26.5 (flow, threshold ECO after the first round)
-     - not read
-     - +1.9 (flow, FF)
-     - not read
-     - 0 (router)
-     - not read
-     - top-closure.rst
-
    * - route patch of the second round's layout (one M2 jog moved onto its flop's SE pin)
      - hse
      - f033a05 on the same copy; sign-off at f033a05 with no pending rows
@@ -344,6 +332,18 @@ area of the level (macros and lanes left out).
      - 0 (225 of 1,122 windows)
      - 8,510.3 (sign-off)
      - top-closure.rst, signoff.csv
+
+   * - rebuild from a clean checkout (in progress)
+     - both
+     - clone of f033a05 brought forward to a849a2c
+     - top: first round of the routed ECO and its threshold ECO (second round not yet run)
+     - -26.5 (flow, threshold ECO after the first round)
+     - not read
+     - +1.9 (flow, FF)
+     - not read
+     - 0 (router)
+     - not read
+     - top-closure.rst
 
 Records:
 
