@@ -148,11 +148,14 @@ signoff-build:
 	$(MAKE) hse-views
 	$(MAKE) handoff
 
-# sign-off of both levels side by side, then flat timing (which reads sign-off's netlists and
-# parasitics) beside the project's other checks; every check runs, and the target fails if any does
+# sign-off of the lane, then of the top, whose levels and power checks read the lane's run (side by
+# side, the top's run found no lane run on its GDS and counted the lanes with no power), then flat
+# timing (which reads sign-off's netlists and parasitics) beside the project's other checks; every
+# check runs, and the target fails if any does
 signoff-checks:
 	status=0; \
-	$(MAKE) -k -j2 signoff-hse_lane signoff-hse || status=1; \
+	$(MAKE) signoff-hse_lane || status=1; \
+	$(MAKE) signoff-hse || status=1; \
 	$(MAKE) -k -j2 signoff-flat signoff-own || status=1; \
 	exit $$status
 
