@@ -333,16 +333,16 @@ area of the level (macros and lanes left out).
      - 8,510.3 (sign-off)
      - top-closure.rst, signoff.csv
 
-   * - rebuild from a clean checkout (in progress)
+   * - rebuild from a clean checkout (make signoff)
      - both
-     - clone of f033a05 brought forward to a849a2c
-     - top: first round of the routed ECO and its threshold ECO (second round not yet run)
-     - -26.5 (flow, threshold ECO after the first round)
+     - clone of f033a05 brought forward to a849a2c; the top's sign-off run again after the lane's
+     - GDS and sign-off (lane PASS; top FAIL side by side on levels and record, PASS on the re-run, 29 checks; lock not compared in the clone)
+     - +10.6 (sign-off)
+     - 0 (sign-off)
+     - +14.3 (sign-off, SS), +4.7 (FF)
      - not read
-     - +1.9 (flow, FF)
-     - not read
-     - 0 (router)
-     - not read
+     - 0 (225 of 1,122 windows)
+     - 8,520.3 (sign-off)
      - top-closure.rst
 
 Records:

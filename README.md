@@ -9,8 +9,10 @@ hardened partition, `hse_lane`.
 
 ![Routed top (the ninth run's top after the second routed ECO round and the route patch; signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
-**Status: both levels are signed off (SIGNOFF PASS for hse_lane and for hse); a rebuild of the
-signed top from the present commit by one command has not yet been shown.** The ninth run, one
+**Status: both levels are signed off (SIGNOFF PASS for hse_lane and for hse). One `make signoff`
+from a clean checkout of the present flow rebuilt both levels to GDS, and both pass sign-off there,
+the top's after one re-run in the order that `make signoff` now uses, without the lock compared
+(runs/top-closure.rst, "A rebuild from a clean checkout").** The ninth run, one
 `make signoff` from a clean checkout (a clone of 9c9030f brought forward while it ran, each time
 before any stage that read a changed file, to 5b369f6; runs/lane-routing.rst, runs/top-closure.rst),
 built both levels from RTL to GDS: **SIGNOFF PASS for hse_lane** (26 checks, locked limits compared;
@@ -29,12 +31,15 @@ at FF, slew 308.1 ps of 320, top static drop 1.98% of 2.0%.
 
 Each stage after the ninth run ran with the committed scripts on that copy, but the ninth run built
 its top with the func SDC of 5b369f6, and the present one (5edc17d on) also declares setup into the
-lockup latches false. A `make signoff` from a clean checkout of f033a05 (brought forward to the
-present commit before any stage that reads a changed file) was started beside this work: its lane
-and placed top are the ninth run's bit for bit, its clock tree stage already differs (195 violating
-endpoints repaired after the tree, 196 in the ninth run), and it had not finished at this commit.
-Its top is therefore another layout, whose route of that net the patch is not written for; its
-verdict is open.
+lockup latches false, so the present flow builds another top. A `make signoff` from a clean checkout
+of f033a05 (brought forward to a849a2c before any stage that read a changed file; 6 h 44 min) gave
+a lane equal to the ninth run's bit for bit (SIGNOFF PASS) and a top that differs from its clock tree
+on and needed no route patch: its sign-off, run side by side with the lane's, failed levels and
+record alone, since it found no finished lane run and counted the lanes with no power; run again
+after the lane's, as `make signoff-checks` now orders them, it is **SIGNOFF PASS**, 29 checks
+(setup +10.6 ps at SS, hold +4.7 ps at FF, slew at most 294.3 ps, ir 1.76%; the lock not compared
+there, as the clone's folder has no locked limits beside it). Its flat timing and the project's
+other checks pass. The table below gives the figures of the signed layout (build/signoff/hse11).
 
 Setup through and into the scan lockup latches is declared false in func mode (constraints/hse.func.sdc,
 with its proof).
