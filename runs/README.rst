@@ -333,10 +333,21 @@ area of the level (macros and lanes left out).
      - 8,510.3 (sign-off)
      - top-closure.rst, signoff.csv
 
-   * - rebuild from a clean checkout (make signoff)
+   * - tenth run: rebuild from a clean checkout (make signoff)
      - both
      - clone of f033a05 brought forward to a849a2c; the top's sign-off run again after the lane's
      - GDS and sign-off (lane PASS; top FAIL side by side on levels and record, PASS on the re-run, 29 checks; lock not compared in the clone)
+     - +10.6 (sign-off)
+     - 0 (sign-off)
+     - +14.3 (sign-off, SS), +4.7 (FF)
+     - not read
+     - 0 (225 of 1,122 windows)
+     - 8,520.3 (sign-off)
+     - top-closure.rst
+   * - sign-off of the tenth run's layouts, lane then top, lock compared
+     - both
+     - a5c9929 (layouts of the tenth run)
+     - sign-off (lane PASS, 27 checks; top PASS, 30 checks)
      - +10.6 (sign-off)
      - 0 (sign-off)
      - +14.3 (sign-off, SS), +4.7 (FF)
@@ -360,6 +371,7 @@ Records:
   which did not converge, the SRAMs moved onto the track grids, and the second run routed to GDS.
 - top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
   fourth to ninth runs to GDS and their sign-off, the routed ECO stage and its trials, its second
-  round on the ninth run's top, the route fix and the route patch that closed the top, the
-  corrected flat timing, and why the flow read input paths 9 ps better than sign-off.
+  round on the ninth run's top, the route fix and the route patch that closed that top, the
+  corrected flat timing, why the flow read input paths 9 ps better than sign-off, and the tenth
+  run, whose layouts carry the present sign-off.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.
