@@ -11,8 +11,8 @@ hardened partition, `hse_lane`.
 
 ## Status
 
-**Both levels are signed off: SIGNOFF PASS for hse_lane (27 checks) and for hse (30 checks), with
-the locked limits compared,** on the layouts that the committed flow builds. The layouts are those
+**Both levels are signed off. hse_lane gives SIGNOFF PASS with 27 checks and hse with 30, the
+locked limits compared,** on the layouts that the committed flow builds. The layouts are those
 of the tenth run, one `make signoff` from a clean checkout (a clone of f033a05 brought forward to
 a849a2c before any stage that read a changed file; 6 h 44 min). The sign-off runs that the table
 quotes were made at a5c9929, in the order that `make signoff` now uses, on those layouts
@@ -26,7 +26,7 @@ Open:
   levels and record, because it found no finished lane run and counted the lanes with no power.
   `make signoff-checks` now runs the lane's first. A `make signoff` from a clean checkout that gives
   SIGNOFF PASS at both levels in one go, in that order, has not yet been recorded.
-- Thin margins: top hold +4.7 ps at FF and static drop 1.98% of the 2.0% top share.
+- The top's margins are thin in hold (+4.7 ps at FF) and static drop (1.98% of its 2.0% share).
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
 - The DRC deck, as sign-off runs it, covers 225 of the die's 1,122 windows per run.
