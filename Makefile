@@ -4,8 +4,11 @@ NUM_CORES ?= 8
 # the platform config sets DONT_USE_CELLS with '=', so only make's command line can extend it
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# a new checkout's dates would make ORFS redo every stage; flow/scripts/source_dates.py gives each
+# file whose content is unchanged its date at the level's last flow call back
 LANE_BUILD ?= $(CURDIR)/build/hse_lane
-LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
+LANE_FLOW = python3 $(CURDIR)/flow/scripts/source_dates.py $(CURDIR) $(LANE_BUILD)/source_dates.tsv && \
+	$(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/hse_lane/config.mk \
 	WORK_HOME=$(LANE_BUILD) \
 	RESULTS_DIR=$(LANE_BUILD)/results \
@@ -35,13 +38,18 @@ lane-place:
 lane-final:
 	$(LANE_FLOW) finish
 
-# repair of the routed lane's last slew misses by driver sizing, then its final report and GDS again
+# repair of the routed lane's last slew misses by driver sizing, then its final report and GDS again;
+# its checksum of 6_final.odb keeps it from running twice on one layout, and the threshold ECO after
+# it notes its own result there too
 lane-eco:
-	$(LANE_FLOW) vars
-	cd $(FLOW_HOME) && . $(LANE_BUILD)/objects/vars.sh && \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/lane_eco.tcl \
-	  > $(LANE_BUILD)/logs/6_eco.log
-	$(LANE_FLOW) do-6_report do-gds
+	if ! (cd $(LANE_BUILD)/results && md5sum --status -c 6_eco.md5 2>/dev/null); then \
+	  $(LANE_FLOW) vars && \
+	  (cd $(FLOW_HOME) && . $(LANE_BUILD)/objects/vars.sh && \
+	   openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/lane_eco.tcl \
+	   > $(LANE_BUILD)/logs/6_eco.log) && \
+	  $(LANE_FLOW) do-6_report do-gds && \
+	  (cd $(LANE_BUILD)/results && md5sum 6_final.odb > 6_eco.md5); \
+	fi
 
 # threshold-swap ECO of the routed lane (hse_vt_eco.tcl, between the lane's SLVT and LVT twins),
 # one corner a session, then its final report and GDS again; its checksum of 6_final.odb keeps it
@@ -52,11 +60,13 @@ lane_vt_eco = cd $(FLOW_HOME) && . $(LANE_BUILD)/objects/vars.sh && VT_ECO_STEP=
 
 lane-vt-eco:
 	if ! (cd $(LANE_BUILD)/results && md5sum --status -c 6_vt_eco.md5 2>/dev/null); then \
+	  slew_eco=$$(cd $(LANE_BUILD)/results && md5sum --status -c 6_eco.md5 2>/dev/null && echo yes); \
 	  $(LANE_FLOW) vars && \
 	  ($(call lane_vt_eco,hold_paths,fast)) && ($(call lane_vt_eco,swap,slow)) && \
 	  ($(call lane_vt_eco,check,fast)) && \
 	  $(LANE_FLOW) do-6_report do-gds && \
-	  (cd $(LANE_BUILD)/results && md5sum 6_final.odb > 6_vt_eco.md5); \
+	  (cd $(LANE_BUILD)/results && md5sum 6_final.odb > 6_vt_eco.md5 && \
+	   if [ "$$slew_eco" = yes ]; then cp 6_vt_eco.md5 6_eco.md5; fi); \
 	fi
 
 lane-clean:

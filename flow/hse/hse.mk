@@ -2,8 +2,11 @@ HSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 HSE_BUILD = $(HSE_ROOT)/build/hse
 FLOW_HOME ?= /opt/orfs/flow
 
-# ORFS writes every stage of the top under build/hse
-HSE_ORFS = $(MAKE) -C $(FLOW_HOME) \
+# ORFS writes every stage of the top under build/hse, once the dates of the sources and of the
+# lane's views whose content it has seen before are given back (flow/scripts/source_dates.py)
+HSE_LANE_VIEWS = $(addprefix $(HSE_ROOT)/build/hse_lane/results/,hse_lane.lef hse_lane_slow.lib hse_lane_fast.lib hse_lane_typical.lib)
+HSE_ORFS = python3 $(HSE_ROOT)/flow/scripts/source_dates.py $(HSE_ROOT) $(HSE_BUILD)/source_dates.tsv $(HSE_LANE_VIEWS) && \
+  $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HSE_ROOT)/flow/hse/config.mk \
   WORK_HOME=$(HSE_BUILD) \
   RESULTS_DIR=$(HSE_BUILD)/results \

@@ -28,7 +28,7 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
   puts "eco: no slew or capacitance violation, the database is written unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+  exit
 }
 
 # each driver of a net over the slew limit is swapped for the next larger cell of its
