@@ -374,4 +374,6 @@ Records:
   round on the ninth run's top, the route fix and the route patch that closed that top, the
   corrected flat timing, why the flow read input paths 9 ps better than sign-off, and the tenth
   run, whose layouts carry the present sign-off.
+- flow-resume.rst: source dates given back by content, so that a new checkout with the build folder
+  back resumes the flow; the test on a copy of the tenth run's build.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

@@ -107,7 +107,9 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make check-targets` | floorplan and scan targets of the placed lane and the flow settings |
 | `make pictures`, `make pictures-routed` | the layout pictures in runs/: placed, and routed from the final layouts |
 
-Outputs go to `build/`, which may be a link to a cache folder.
+Outputs go to `build/`, which may be a link to a cache folder. A flow stage runs again only where
+the content of its inputs changed, so a new checkout with its build folder back resumes where the
+last run stopped (runs/flow-resume.rst).
 
 ## Contents
 
