@@ -68,7 +68,7 @@ row says otherwise.
 | lane taps against the top's mean arrival | within 30 ps | -1.3 to -22.5 ps | `make check-clock-tree` |
 | top port registers against their mean (plan) | within 30 ps | worst 25.4 ps, 0 of 1,026 over | `make check-clock-tree` |
 | top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir) |
-| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows); LVS passes | top sign-off (drc, lvs) |
+| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows; a second draw, `--only drc --seed 2`, 0 violations, overlap with the first not counted); LVS passes | top sign-off (drc, lvs) |
 | top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,821 signal nets | top sign-off (routing) |
 | top cells | 16,000 (estimate); 32,000 in the locked limits | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside; the check's bound is 48,000) | top sign-off (size) |
 | channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final` |
