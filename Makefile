@@ -18,7 +18,7 @@ LANE_FLOW = python3 $(CURDIR)/flow/scripts/source_dates.py $(CURDIR) $(LANE_BUIL
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-flat signoff-own signoff-hse_lane signoff-hse handoff pictures-routed check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
+.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-levels signoff-flat signoff-own signoff-hse_lane signoff-hse handoff pictures-routed check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
 
 include flow/hse/hse.mk
 include flow/sims.mk
@@ -159,14 +159,19 @@ signoff-build:
 	$(MAKE) handoff
 
 # sign-off of the lane, then of the top, whose levels and power checks read the lane's run (side by
-# side, the top's run found no lane run on its GDS and counted the lanes with no power), then flat
-# timing (which reads sign-off's netlists and parasitics) beside the project's other checks; every
-# check runs, and the target fails if any does
+# side, the top's run found no lane run on its GDS and counted the lanes with no power), with the
+# project's other checks beside them, as none reads sign-off's results; then flat timing, which
+# reads sign-off's netlists and parasitics; every check runs, and the target fails if any does
 signoff-checks:
+	status=0; \
+	$(MAKE) -k -j2 signoff-levels signoff-own || status=1; \
+	$(MAKE) signoff-flat || status=1; \
+	exit $$status
+
+signoff-levels:
 	status=0; \
 	$(MAKE) signoff-hse_lane || status=1; \
 	$(MAKE) signoff-hse || status=1; \
-	$(MAKE) -k -j2 signoff-flat signoff-own || status=1; \
 	exit $$status
 
 signoff-flat:

@@ -89,7 +89,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | command | what it does |
 |---|---|
 | `bash .ci/run` (runs `make ci-model`, then `make ci-function` beside `make ci-flow`) | the test command: model tests and generated cases, bench, coverage and mutants of both levels, the lane to placement with its checks, the target check and its fault, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and after it that of the top, then flat timing beside the project's other scripts, each with its fault; a failed check does not stop the others |
+| `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and after it that of the top, with the project's other scripts beside them, then flat timing, each script with its fault; a failed check does not stop the others |
 | `make lane-final`, `make lane-eco`, `make lane-vt-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its threshold-swap ECO (LVT and SLVT twins, setup to 10 ps, hold at FF); its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
 | `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
 | `make hse-grt-hold` | hold repair, at the slow corner setup repair, and last slew and capacitance repair, of the globally routed top in sessions of one corner each (part of `make hse-final`) |
