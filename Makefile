@@ -182,11 +182,14 @@ signoff-own:
 	  check-vt-mix check-vt-mix-fault check-slices check-slices-fault check-clock-tree check-clock-tree-fault \
 	  check-floorplan-final check-floorplan-final-fault
 
+# leaves 4 of the 15 cores to the own checks beside the sign-offs
+SIGNOFF_JOBS ?= 11
+
 signoff-hse_lane:
-	signoff run signoff/hse_lane.toml --out $(SIGNOFF_OUT)/hse_lane -j 8
+	signoff run signoff/hse_lane.toml --out $(SIGNOFF_OUT)/hse_lane -j $(SIGNOFF_JOBS)
 
 signoff-hse:
-	signoff run signoff/hse.toml --out $(SIGNOFF_OUT)/hse -j 8
+	signoff run signoff/hse.toml --out $(SIGNOFF_OUT)/hse -j $(SIGNOFF_JOBS)
 
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
 handoff:
