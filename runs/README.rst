@@ -355,6 +355,17 @@ area of the level (macros and lanes left out).
      - 0 (225 of 1,122 windows)
      - 8,520.3 (sign-off)
      - top-closure.rst
+   * - eleventh run: rebuild with an empty build folder (make signoff)
+     - both
+     - clone of e4dd31a brought forward to 9a80261 before its checks
+     - GDS and sign-off (lane PASS, 27 checks; top PASS, 30 checks; lock compared), own checks pass
+     - +10.6 (sign-off)
+     - 0 (sign-off)
+     - +14.3 (sign-off, SS), +4.7 (FF)
+     - not read
+     - 0 (225 of 1,122 windows)
+     - 8,520.3 (sign-off)
+     - top-closure.rst
 
 Records:
 
@@ -372,8 +383,9 @@ Records:
 - top-closure.rst: the RTL, clock, grid and flow changes that followed the first routed top, the
   fourth to ninth runs to GDS and their sign-off, the routed ECO stage and its trials, its second
   round on the ninth run's top, the route fix and the route patch that closed that top, the
-  corrected flat timing, why the flow read input paths 9 ps better than sign-off, and the tenth
-  run, whose layouts carry the present sign-off.
+  corrected flat timing, why the flow read input paths 9 ps better than sign-off, the tenth run,
+  and the eleventh, one ``make signoff`` with an empty build folder that carries the present
+  sign-off.
 - flow-resume.rst: source dates given back by content, so that a new checkout with the build folder
   back resumes the flow; the test on a copy of the tenth run's build.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

@@ -11,21 +11,16 @@ hardened partition, `hse_lane`.
 
 ## Status
 
-**Both levels are signed off. hse_lane gives SIGNOFF PASS with 27 checks and hse with 30, the
-locked limits compared,** on the layouts that the committed flow builds. The layouts are those
-of the tenth run, one `make signoff` from a clean checkout (a clone of f033a05 brought forward to
-a849a2c before any stage that read a changed file; 6 h 44 min). The sign-off runs that the table
-quotes were made at a5c9929, in the order that `make signoff` now uses, on those layouts
-(build/signoff/hse_lane_r11 and build/signoff/hse_r11). The project's own checks pass on the same
-layouts (flat timing, clock tree, Vt mix, slices, floorplan, four-state and scan shift simulation),
-each having failed on its bad input in the same run.
+**Both levels are signed off. One `make signoff` from a clean checkout, with an empty build
+folder, built both levels to GDS and gave SIGNOFF PASS for hse_lane (27 checks) and for hse (30
+checks), the locked limits compared, and the project's own checks passed** (flat timing, clock
+tree, Vt mix, slices, floorplan, four-state and scan shift simulation, each failing on its bad input
+in the same run). This is the eleventh run, a clone of e4dd31a brought forward to 9a80261 before its
+checks (Makefile order of the checks and sign-off job count only), 10:23 to 17:34, 7 h 11 min
+(runs/top-closure.rst). Every figure equals the tenth run's, whose routed top the picture shows.
 
 Open:
 
-- In the tenth run itself, `make signoff` ran the two sign-offs side by side, and the top's failed
-  levels and record, because it found no finished lane run and counted the lanes with no power.
-  `make signoff-checks` now runs the lane's first. A `make signoff` from a clean checkout that gives
-  SIGNOFF PASS at both levels in one go, in that order, has not yet been recorded.
 - The top's margins are thin in hold (+4.7 ps at FF) and static drop (1.98% of its 2.0% share).
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
@@ -41,9 +36,9 @@ route patch), which the present flow no longer builds.
 
 ## Targets and results
 
-Lane figures are from build/signoff/hse_lane_r11, top figures from build/signoff/hse_r11 (sign-off
-at a5c9929 of the tenth run's layouts), and the project's own checks from the tenth run, unless the
-row says otherwise.
+Figures are from the eleventh run's sign-off (build/signoff/hse_lane and build/signoff/hse of that
+run, at 9a80261) and its own checks, unless the row says otherwise; the sign-offs of the tenth run's
+layouts at a5c9929 (hse_lane_r11, hse_r11) gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,7 +63,7 @@ row says otherwise.
 | lane taps against the top's mean arrival | within 30 ps | -1.3 to -22.5 ps | `make check-clock-tree` |
 | top port registers against their mean (plan) | within 30 ps | worst 25.4 ps, 0 of 1,026 over | `make check-clock-tree` |
 | top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir) |
-| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows; a second draw, `--only drc --seed 2`, 0 violations, overlap with the first not counted); LVS passes | top sign-off (drc, lvs) |
+| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows; a second draw on the tenth run's top, `--only drc --seed 2`, 0 violations, overlap with the first not counted); LVS passes | top sign-off (drc, lvs) |
 | top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,821 signal nets | top sign-off (routing) |
 | top cells | 16,000 (estimate); 32,000 in the locked limits | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside; the check's bound is 48,000) | top sign-off (size) |
 | channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final` |
