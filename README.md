@@ -7,7 +7,7 @@ minimum depth to the pixel back end over eight stamp links. It is built for 1.1 
 0.63 V, 100 C on ASAP7: one top level, `hse`, with 13 SRAMs and the control, and eight copies of one
 hardened partition, `hse_lane`.
 
-![Routed top of the tenth run (signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
+![Routed top of the eleventh run (signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
 ## Status
 
@@ -17,7 +17,8 @@ checks), the locked limits compared, and the project's own checks passed** (flat
 tree, Vt mix, slices, floorplan, four-state and scan shift simulation, each failing on its bad input
 in the same run). This is the eleventh run, a clone of e4dd31a brought forward to 9a80261 before its
 checks (Makefile order of the checks and sign-off job count only), 10:23 to 17:34, 7 h 11 min
-(runs/top-closure.rst). Every figure equals the tenth run's, whose routed top the picture shows.
+(runs/top-closure.rst). Every figure equals the tenth run's. The picture is the eleventh run's final
+top, drawn by `make pictures-routed`; it is byte for byte the tenth run's picture.
 
 Open:
 
@@ -83,7 +84,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (runs `make ci-model`, then `make ci-function` beside `make ci-flow`) | the test command: model tests and generated cases, bench, coverage and mutants of both levels, the lane to placement with its checks, the target check and its fault, early sign-off of both levels |
+| `bash .ci/run` (installs pytest from PyPI where `python3` has none, runs `make ci-model`, then `make ci-function` beside `make ci-flow`) | the test command: model tests and generated cases, bench, coverage and mutants of both levels, the lane to placement with its checks, the target check and its fault, early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and after it that of the top, with the project's other scripts beside them, then flat timing, each script with its fault; a failed check does not stop the others |
 | `make lane-final`, `make lane-eco`, `make lane-vt-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its threshold-swap ECO (LVT and SLVT twins, setup to 10 ps, hold at FF); its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
 | `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
