@@ -24,6 +24,7 @@ include flow/hse/hse.mk
 include flow/sims.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/drc.mk
 
 lane-synth:
 	$(LANE_FLOW) synth
