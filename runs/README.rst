@@ -366,6 +366,17 @@ area of the level (macros and lanes left out).
      - 0 (225 of 1,122 windows)
      - 8,520.3 (sign-off)
      - top-closure.rst
+   * - further DRC draws (sign-off's --seed, --only drc) on the eleventh run's layouts
+     - both
+     - a0ece30
+     - sign-off drc only (top seeds 2 to 20, lane 2 to 31)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every draw (top 677 of 1,122 windows in all, lane 81 of 84)
+     - n/a
+     - drc-draws.rst
 
 Records:
 
@@ -388,4 +399,7 @@ Records:
   sign-off.
 - flow-resume.rst: source dates given back by content, so that a new checkout with the build folder
   back resumes the flow; the test on a copy of the tenth run's build.
+- drc-draws.rst: further draws of the DRC windows with sign-off's seeds on the eleventh run's
+  layouts, and the windows that they and sign-off's own draw cover together (tallies in
+  drc-windows-hse.txt and drc-windows-hse_lane.txt, written by flow/scripts/drc_windows.py).
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

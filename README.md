@@ -25,7 +25,12 @@ Open:
 - The top's margins are thin in hold (+4.7 ps at FF) and static drop (1.98% of its 2.0% share).
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
-- The DRC deck, as sign-off runs it, covers 225 of the die's 1,122 windows per run.
+- The DRC deck, as sign-off runs it, covers 225 of the top's 1,122 windows and 36 of the lane's 84
+  per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (top seeds 2 to 20,
+  lane 2 to 31; `make drc-draws`) found 0 violations; with sign-off's own draw they cover 677 of the
+  top's windows, holding 99.3% of the top's own wire segments, and 81 of the lane's 84 (99.8% of its). The
+  other 445 top windows, most of them over the lanes, have not been through the deck
+  (runs/drc-draws.rst).
 - Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
 
 Nothing is open in `signoff/pending`. The drop split between the levels (0.5% in the lane, 2.0% at
@@ -39,7 +44,8 @@ route patch), which the present flow no longer builds.
 
 Figures are from the eleventh run's sign-off (build/signoff/hse_lane and build/signoff/hse of that
 run, at 9a80261) and its own checks, unless the row says otherwise; the sign-offs of the tenth run's
-layouts at a5c9929 (hse_lane_r11, hse_r11) gave the same figures.
+layouts at a5c9929 (hse_lane_r11, hse_r11) gave the same figures. The further DRC draws ran at
+a0ece30 on the eleventh run's layouts (runs/drc-draws.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,6 +57,7 @@ layouts at a5c9929 (hse_lane_r11, hse_r11) gave the same figures.
 | lane setup, every mode and corner | 0 or more | +17.5 ps at SS, +81.1 ps at TT, +109.9 ps at FF | lane sign-off (slack) |
 | lane hold | 0 or more | +30.2 ps at SS, +23.7 ps at TT, +12.2 ps at FF | lane sign-off (slack) |
 | lane slew | 320 ps | worst 302.4 ps at SS | lane sign-off (electrical) |
+| lane DRC | clean | 0 violations (36 of 84 windows); 30 further draws, 0 violations, 81 windows in all, holding 99.8% of the lane's own wire segments | lane sign-off (drc); `make drc-draws`, runs/drc-draws.rst |
 | lane static drop | 0.5% per rail | 0.35% VDD, 0.30% VSS | lane sign-off (ir) |
 | lane cells | 25,000 (estimate) | 32,500 at synthesis | lane sign-off (size); runs/lane-synthesis-and-placement.rst |
 | lane utilization | 58% placed | 58% placed, 64.2% routed | `make check-floorplan-final` |
@@ -64,7 +71,7 @@ layouts at a5c9929 (hse_lane_r11, hse_r11) gave the same figures.
 | lane taps against the top's mean arrival | within 30 ps | -1.3 to -22.5 ps | `make check-clock-tree` |
 | top port registers against their mean (plan) | within 30 ps | worst 25.4 ps, 0 of 1,026 over | `make check-clock-tree` |
 | top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir) |
-| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows; a second draw on the tenth run's top, `--only drc --seed 2`, 0 violations, overlap with the first not counted); LVS passes | top sign-off (drc, lvs) |
+| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows); 19 further draws, 0 violations, 677 windows in all, holding 99.3% of the top's own wire segments; LVS passes | top sign-off (drc, lvs); `make drc-draws`, runs/drc-draws.rst |
 | top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,821 signal nets | top sign-off (routing) |
 | top cells | 16,000 (estimate); 32,000 in the locked limits | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside; the check's bound is 48,000) | top sign-off (size) |
 | channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final` |
@@ -101,6 +108,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make fourstate`, `fourstate-fault` | four-state simulation of the top RTL in Icarus |
 | `make flat-timing`, `flat-timing-fault` | flat timing of both levels' routed netlists and parasitics in OpenSTA |
 | `make check-targets` | floorplan and scan targets of the placed lane and the flow settings |
+| `make drc-draws`, `drc-windows`, `drc-windows-fault` | further draws of the DRC windows of both final layouts with sign-off's `--seed` (`--only drc`), and the tally of the windows that sign-off's own draw and these cover, with its fault; not part of `make signoff` (about 5 h on 12 cores) |
 | `make pictures`, `make pictures-routed` | the layout pictures in runs/: placed, and routed from the final layouts |
 
 Outputs go to `build/`, which may be a link to a cache folder. A flow stage runs again only where
