@@ -27,10 +27,10 @@ Open:
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
 - The DRC deck, as sign-off runs it, covers 225 of the top's 1,122 windows and 36 of the lane's 84
   per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (top seeds 2 to 20,
-  lane 2 to 31; `make drc-draws`) found 0 violations; with sign-off's own draw they cover 677 of the
-  top's windows, holding 99.3% of the top's own wire segments, and 81 of the lane's 84 (99.8% of its). The
-  other 445 top windows, most of them over the lanes, have not been through the deck
-  (runs/drc-draws.rst).
+  lane 2 to 31; `make drc-draws`) found 0 violations. With sign-off's own draw they cover 677 of the
+  top's windows, which hold 99.3% of the top's own wire segments, and 81 of the lane's 84, which
+  hold 99.8% of the lane's. The other 445 top windows, most of them over the lanes, have not been
+  through the deck (runs/drc-draws.rst).
 - Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
 
 Nothing is open in `signoff/pending`. The drop split between the levels (0.5% in the lane, 2.0% at
