@@ -95,12 +95,14 @@ lane-views:
 
 # floorplan and scan targets of the placed lane and of the flow settings
 TARGETS_RUN = TARGET_REPORTS=$(LANE_BUILD)/reports TARGET_CONFIG=$(CURDIR)/flow/hse_lane/config.mk \
+	LANE_SLICES=$(CURDIR)/flow/hse_lane/slices.tcl SLICE_TARGETS_DB=$(LANE_BUILD)/results/3_1_place_gp_skip_io.odb \
 	TOP_CONFIG=$(CURDIR)/flow/hse/config.mk openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/check_targets.tcl
 
 check-targets:
 	TARGET_DB=$(LANE_BUILD)/results/3_place.odb $(TARGETS_RUN)
 
-# the same check must fail on a lane with a pin moved off its edge
+# the same check must fail on a lane with a pin moved off its edge, and on one with a sliced
+# register moved 5 um off its column
 check-targets-fault:
 	mkdir -p $(LANE_BUILD)/fault
 	TARGET_DB=$(LANE_BUILD)/results/3_place.odb FAULT_DB=$(LANE_BUILD)/fault/moved_pin.odb \
@@ -108,6 +110,12 @@ check-targets-fault:
 	if TARGET_DB=$(LANE_BUILD)/fault/moved_pin.odb $(TARGETS_RUN) > $(LANE_BUILD)/fault/check.log; then \
 	  echo "check-targets passed a lane with a moved pin"; exit 1; fi
 	grep "FAIL port stamp_valid is not on the south edge" $(LANE_BUILD)/fault/check.log
+	SLICE_DB=$(LANE_BUILD)/results/3_place.odb FAULT_DB=$(LANE_BUILD)/fault/moved_slice.odb \
+	  LANE_SLICES=$(CURDIR)/flow/hse_lane/slices.tcl \
+	  openroad -no_init -no_splash -exit $(CURDIR)/tests/faults/slices_move_register.tcl > $(LANE_BUILD)/fault/move_slice.log
+	if TARGET_DB=$(LANE_BUILD)/fault/moved_slice.odb $(TARGETS_RUN) > $(LANE_BUILD)/fault/check_slice.log; then \
+	  echo "check-targets passed a lane with a sliced register moved"; exit 1; fi
+	grep "FAIL 1 of [0-9]* sliced registers are off their column" $(LANE_BUILD)/fault/check_slice.log
 
 # continuous integration: model, benches and mutants of both levels, the lane to
 # placement with its checks, and the early sign-off of both levels

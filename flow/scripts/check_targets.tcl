@@ -153,15 +153,63 @@ if {$chained != $scan_flops || $scan_flops == 0} {
   fail "$chained flops on chains, $scan_flops scan flops placed"
 }
 
-# sliced registers stay on their columns
-set slices [read_report $::env(TARGET_REPORTS)/slice_3_1_place.rpt]
-if {![regexp -line {^off their column\s+([0-9]+)} $slices -> off] ||
-    ![regexp -line {^sliced registers\s+([0-9]+)} $slices -> sliced]} {
-  fail "slice report unreadable"
+# sliced registers stay on their columns: the slice script sets each sliced register firm on its
+# target before global placement (SLICE_TARGETS_DB, 3_1_place_gp_skip_io.odb), and in TARGET_DB
+# each must still be firm at that location
+proc sliced_registers {block patterns} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach entry $patterns {
+      if {[regexp -- [lindex $entry 0] $name]} {
+        dict set found $name [list {*}[$inst getLocation] [$inst getPlacementStatus]]
+        break
+      }
+    }
+  }
+  return $found
+}
+source $::env(LANE_SLICES)
+if {![file readable $::env(SLICE_TARGETS_DB)]} {
+  fail "cannot read $::env(SLICE_TARGETS_DB)"
 } else {
-  puts "sliced registers   $sliced, $off off their column"
-  if {$off != 0 || $sliced == 0} {
-    fail "$off of $sliced sliced registers are off their column"
+  set targets_db [odb::dbDatabase_create]
+  odb::read_db $targets_db $::env(SLICE_TARGETS_DB)
+  set targets [sliced_registers [[$targets_db getChip] getBlock] $slice_patterns]
+  set now [sliced_registers $block $slice_patterns]
+  set off 0
+  set moved 0
+  set loose 0
+  set missing 0
+  set worst 0.0
+  dict for {name target} $targets {
+    lassign $target x y status
+    if {$status ne "FIRM"} {
+      fail "sliced register $name is not firm in $::env(SLICE_TARGETS_DB)"
+    }
+    if {![dict exists $now $name]} {
+      incr missing
+      continue
+    }
+    lassign [dict get $now $name] now_x now_y now_status
+    if {$now_status ne "FIRM"} {
+      incr loose
+    }
+    if {$now_x != $x} {
+      incr off
+    } elseif {$now_y != $y} {
+      incr moved
+    }
+    set worst [expr {max($worst, (abs($now_x - $x) + abs($now_y - $y)) / double($dbu))}]
+  }
+  set sliced [dict size $targets]
+  puts [format "sliced registers   %d, %d off their column, %d moved along it, %d not firm, %d missing (worst %.3f um)" \
+    $sliced $off $moved $loose $missing $worst]
+  if {$sliced == 0} {
+    fail "no sliced register in $::env(SLICE_TARGETS_DB)"
+  }
+  if {$off || $moved || $loose || $missing} {
+    fail "$off of $sliced sliced registers are off their column, $moved moved along it, $loose not firm, $missing missing"
   }
 }
 

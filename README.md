@@ -107,7 +107,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make scan-shift-lane`, `scan-shift-top`, `scan-shift-fault` | scan shift simulation through every chain |
 | `make fourstate`, `fourstate-fault` | four-state simulation of the top RTL in Icarus |
 | `make flat-timing`, `flat-timing-fault` | flat timing of both levels' routed netlists and parasitics in OpenSTA |
-| `make check-targets` | floorplan and scan targets of the placed lane and the flow settings |
+| `make check-targets`, `check-targets-fault` | floorplan and scan targets of the placed lane, its sliced registers against the columns on which the slice script set them before global placement, and the flow settings; the fault moves a pin off its edge and a sliced register 5 um off its column |
 | `make drc-draws`, `drc-windows`, `drc-windows-fault` | further draws of the DRC windows of both final layouts with sign-off's `--seed` (`--only drc`), and the tally of the windows that sign-off's own draw and these cover, with its fault; not part of `make signoff` (about 5 h on 12 cores) |
 | `make pictures`, `make pictures-routed` | the layout pictures in runs/: placed, and routed from the final layouts |
 
