@@ -19,16 +19,20 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $axi
 set_clock_uncertainty -setup 50 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 # The flow (HSE_FLOW_SDC set) times both corners in one session, where OpenSTA gives the generated
-# axi_clk one corner's clock latency at the other corner too: every path into axi_clk then shows
-# a hold miss of about 350 ps that neither corner has alone (runs/top-clock-tree.rst), and every
-# path from axi_clk into clk one of up to 184 ps (scan_lockup_0_0 on the fourth run, launched with
-# the fast corner's latency at the slow corner), and the flow's hold repair would pad each such
-# path with dozens of buffers. The flow therefore does not repair hold between axi_clk and clk in
-# either direction; sign-off times these paths one corner at a time, the hold stage after global
-# routing (hse_grt_hold.tcl) and the threshold ECO (hse_vt_eco.tcl) repair them in sessions of one
-# corner (::hse_one_corner), and the timing views (::hse_views, one corner a session) keep them.
+# axi_clk one corner's clock latency at the other corner too. A path between clk and axi_clk then
+# compares a launch and a capture that carry different corners' latencies: every path from clk into
+# axi_clk shows a hold miss of about 350 ps that neither corner has alone (runs/top-clock-tree.rst),
+# and every path from axi_clk into clk one of up to 184 ps (scan_lockup_0_0 on the fourth run,
+# launched with the fast corner's latency at the slow corner), and the flow's hold repair would pad
+# each such path with dozens of buffers. The flow therefore does not repair hold between clk and
+# axi_clk in either direction. Paths within axi_clk and the AXI4-Lite inputs, whose launch and capture
+# carry the same corner's latency, keep their hold check in the flow. Sign-off times every path one
+# corner at a time; the hold stage after global routing (hse_grt_hold.tcl) and the threshold ECO
+# (hse_vt_eco.tcl) repair these paths in sessions of one corner (::hse_one_corner), the timing views
+# (::hse_views, one corner a session) keep them, and the hand-off SDC is written from this file
+# without HSE_FLOW_SDC, so that none of this exception reaches it.
 if {[info exists ::env(HSE_FLOW_SDC)] && ![info exists ::hse_views] && ![info exists ::hse_one_corner]} {
-  set_false_path -hold -to [get_clocks axi_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
   set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 }
 
