@@ -245,9 +245,10 @@ is allowed to lag the items by a few clocks, which only holds rec_ready low long
 rec_ready is also low while CTRL.INTAKE_EN is 0 and during a core reset (see Resets). It may be low in
 other clocks, for example while a record waits for the bank.
 
-work_ready is low while CTRL.INTAKE_EN is 0 and during a core reset, and may be low whenever the work
-FIFO is full. Because the FIFO drains in order, an item for a lane whose queue is full holds back the
-items behind it, including those for other lanes.
+work_ready is low while CTRL.INTAKE_EN is 0 and during a core reset, with INTAKE_EN taking effect as
+given in section Register map. It may be low whenever the work FIFO is full, and is high otherwise.
+Because the FIFO drains in order, an item for a lane whose queue is full holds back the items behind
+it, including those for other lanes.
 
 Obligations of setup
 --------------------
@@ -370,7 +371,9 @@ the core reset only.
 
 CTRL.INTAKE_EN = 0 takes effect on the setup links soon after the write. No record or item transfer
 completes later than two core clocks after the edge at which the write response is transferred, until
-INTAKE_EN is written with 1 again. Records and items already inside the block are processed as usual.
+INTAKE_EN is written with 1 again. When INTAKE_EN is written with 1, rec_ready and work_ready can rise
+again no later than two core clocks after the edge at which the write response is transferred. Records
+and items already inside the block are processed as usual.
 
 STATUS.IDLE is 1 when no record waits to be written to the bank, no work item is anywhere in the block
 (work FIFO, dispatch, the lane queues and slots), and no node, response or stamp is in a lane or a
@@ -488,12 +491,12 @@ numbered in the same way.
 
 Stamps of work accepted before a core reset can leave at e1 to e3 and never after. Each such stamp is
 a correct stamp of its item, but any of them may be missing. Reads of STATUS and of the counters
-during a core reset return IDLE = 0, LANE_BUSY = 0 and counters of 0 from e16 on. IDLE rises again
-once the reset has ended.
+during a core reset return IDLE = 0, LANE_BUSY = 0 and counters of 0 from e16 on. IDLE is 1 from r12
+until the first record or work item transfer after the reset.
 
 An AXI4-Lite reset sets CTRL back to 0x1 and thereby reopens an intake that was disabled, no later
-than two core clocks after a4. A drop of a work item from a1 until q1 + 4 may not be recorded in
-ERROR.ORDER.
+than two core clocks after a4. A drop of a work item from a1 until four core clocks after q1 may not
+be recorded in ERROR.ORDER.
 
 When both resets overlap, each port follows its own reset as above, and the two may be released in
 either order. The core ports reopen without waiting for the AXI4-Lite reset to end, and INTAKE_EN has
@@ -652,6 +655,7 @@ The top and the lane both rely on the following.
 - The lane takes a node in any clock in which node_valid is high. The top raises node_valid in a
   clock only if node_ready was high in the clock before. node_ready comes from a flop, and a
   two-entry skid on the free clock takes the nodes already on their way when the lane stops.
+  node_ready is high in every clock that follows two clocks in which hold and rst are low.
 - Nodes are named as in *Kimono-HSE specification*, section Traversal. Level 0 is the tile (index
   0). Level 1 is sub-tile s (index s). Level 2 is block b of sub-tile s (index {s, b}). The children
   of a node with index I are the nodes (I << 4) | c of the next level, where c is the mask bit.
@@ -669,7 +673,8 @@ The top and the lane both rely on the following.
   after hold falls. hold stops all pipeline stages through the stage clock gates, nodes in the skid
   wait, and nothing is lost or repeated.
 - rst clears all control flops of the lane within two clocks of reaching the pin, whatever hold
-  does, and while it stays high the lane sends no response or stamp after those two clocks.
+  does, and while it stays high the lane sends no response or stamp after those two clocks. rst must
+  stay high for at least two clocks. A node on the pins in a clock in which rst is high is discarded.
 - rst leaves the record and item held in each slot as they are, so a slot loaded before rst can take
   nodes after it without a refill. The top makes no use of this, because a core reset clears the
   slot state of its columns and every slot is filled again before it takes a node.

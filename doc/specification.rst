@@ -337,7 +337,8 @@ Throughput
 
 With SLOTS = 2 or more, the record load and the first two levels of a new work item run in one slot
 while the previous item is issued from the other, and a lane takes a node in each clock while it has
-work. The sustained workload sends 128 fully covered tiles, 16 to each lane, with all stamp_ready
+work. The sustained workload, on which the throughput figure is defined, sends the 128 fully covered
+tiles x 0 to 7, y 0 to 15 in raster order (x within each row), 16 to each lane, with all stamp_ready
 inputs high. Each lane then evaluates 16 x 273 = 4,368 nodes, and the start and end of the run add
 about 40 clocks *(estimate)*, which gives (4,368 + 40) / 128 = 34.4 clocks per tile against the goal
 of 35.
@@ -603,15 +604,16 @@ flops scannable.
 From the synchronizer the core reset runs down a pipeline to the west end units, to each column, and
 through each column to its lane, where the rst input ends at a flop. Towards the columns it passes one
 register for every two columns and then a register of each column's own, which synthesis must keep
-apart, so that no stage spans more than two columns. The last column leaves reset at r9. A lane clears all its control
-flops while rst is high, whatever hold does. Its slot registers are datapath flops without reset, so
-rst leaves each slot's record and item as they are, and only the beat-valid flop is cleared. A record
-is therefore taken when its beat 1 is on the lane pins in a clock with rst low, its beat 0 may come in
-the last clock of reset, and a beat 1 presented while rst is high is ignored. The ports reopen only
-after the last column and lane have left reset.
+apart, so that no stage spans more than two columns. The last column leaves reset at r9. A lane clears
+all its control flops while rst is high, whatever hold does. rst must be high at the lane pin for at
+least two clocks, because the first clears the hold flop that gates the stages. Its slot registers are
+datapath flops without reset, so rst leaves each slot's record and item as they are, and only the
+beat-valid flop is cleared. A record is therefore taken when its beat 1 is on the lane pins in a clock
+with rst low, its beat 0 may come in the last clock of reset, and a beat 1 presented while rst is high
+is ignored. The ports reopen only after the last column and lane have left reset.
 
 The minimum length of each reset covers the synchronizer, the pipeline to the farthest flop that it
-clears, and one clock with the reset applied there.
+clears, and the clocks with the reset applied there (two at a lane pin).
 
 .. list-table::
    :header-rows: 1
@@ -626,11 +628,11 @@ clears, and one clock with the reset applied there.
    * - pipeline to the farthest control flop (lane 7 for the core), at most
      - 12
      - 1
-   * - clock with the reset applied
-     - 1
+   * - clocks with the reset applied
+     - 2
      - 1
    * - total
-     - 15
+     - 16
      - 4
    * - minimum length
      - 16
@@ -735,11 +737,12 @@ beat, slot and column). The strip offers 10.8 / 0.048 = 225 M4 tracks and 10.8 /
 tracks. The bus takes about half of them and leaves the rest for the columns. The SRAMs block M1 to M4
 only, so M5 to M7 also pass over them.
 
-The south band is 9.18 um (34 rows). A collector has about 370 flops (four queue entries and the link
-register) in about 220 um2 *(estimate)*, which at 45% utilization needs 490 um2 of the 66.42 x 9.18 =
-610 um2 column. The rest carries the east-west wires of the band.
+The south band (see Die) holds one collector under each lane. A collector has about 370 flops (four
+queue entries and the link register) in about 220 um2 *(estimate)*, which at 45% utilization needs
+490 um2 of the 66.618 x 8.91 = 594 um2 under its lane. The rest carries the east-west wires of the
+band.
 
-Channels between lanes are 8.1 um, within the 12 um allowed. They hold the clock, reset and scan
+The channels between lanes (see Die) are within the 12 um allowed. They hold the clock, reset and scan
 repeaters for the south band and the tap cells of the top.
 
 West end
@@ -748,10 +751,9 @@ West end
 The record bank stands in two columns of fakeram_256x64 (16.72 x 42.0 um each), three SRAMs in the
 west column and two in the east column at its south end. The pins of the macro lie along one long
 side, so the west column is mirrored (MY) and both pin edges face a logic column of about 16.2 um
-between them. Each column has a 1.08 um keep-out on its pin side. With the 8.1 um channel to lane 0
-the west end is 16.72 + 1.08 + 16.24 + 1.08 + 16.72 + 8.1 = 59.94 um wide and covers 59.94 x 162.75 =
-9,755 um2. The west edge pins are spread along the whole west edge and reach the logic over the
-west column on M5 and above.
+between them. Each column has a 1.08 um keep-out on its pin side. The west end, up to lane 0, is
+60.000 um wide (see Die) and covers 60.000 x 162.75 = 9,765 um2. The west edge pins are spread along
+the whole west edge and reach the logic over the west column on M5 and above.
 
 SRAM pin access
 ---------------
@@ -773,12 +775,13 @@ Die
 The die height is the lane height plus the two bands, and its width is the west end, eight lanes and
 seven channels. The lanes stand at a pitch of 74.304 um (43 times 1.728 um, a multiple of both the
 0.054 um site and the 0.064 um M7 track, so that every lane sees the same M7 straps), which leaves
-7.686 um channels. The pitch is also a multiple of the 0.048 um M5 track, and the west end is
-60.000 um, so that every lane pin (on the lane's own M5 tracks) lies on a track of the top. The east
-margin is 4.254 um, so the die is 60.000 + 7 x 74.304 + 66.618 + 4.254 = 651 um wide. A 4:1 outline then gives 162.75 um of height:
-the south band takes 8.91 um, the lane 118.393 um and the north band the remaining 35.45 um, of which
-21.6 um is the stack SRAM row. The die is 651 x 162.75 um (105,950 um2). It follows from the routed
-lane (64% utilization after the tree and repair, 58% at placement) and is the outline proposed for RTL freeze; once frozen it never grows.
+74.304 - 66.618 = 7.686 um channels between the lane outlines. The pitch is also a multiple of the
+0.048 um M5 track, and the west end is 60.000 um, so that every lane pin (on the lane's own M5 tracks)
+lies on a track of the top. The east margin is 4.254 um, so the die is 60.000 + 7 x 74.304 + 66.618 +
+4.254 = 651 um wide. A 4:1 outline then gives 162.75 um of height: the south band takes 8.91 um, the
+lane 118.393 um and the north band the remaining 35.45 um, of which 21.6 um is the stack SRAM row. The
+die is 651 x 162.75 um (105,950 um2). It follows from the routed lane (64% utilization after the tree
+and repair, 58% at placement) and is the outline proposed for RTL freeze; once frozen it never grows.
 
 Pins
 ----
@@ -794,7 +797,7 @@ Pins
    * - top, north
      - rec_*, work_*, over the west end
      - 356
-     - 34.2 um of 59.94 um (M5)
+     - 34.2 um of 60.000 um (M5)
    * - top, south
      - stamp link k under lane k
      - 8 x 74
