@@ -25,6 +25,7 @@ include flow/sims.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/drc.mk
+include flow/handoff.mk
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -145,7 +146,6 @@ ci-flow:
 # every level from RTL to GDS, the hand-off views, then sign-off of the lane and the top and the
 # project's own checks; a failed check does not stop the others
 SIGNOFF_OUT = $(CURDIR)/build/signoff
-HANDOFF = $(CURDIR)/build/handoff
 
 signoff:
 	$(MAKE) signoff-build
@@ -189,7 +189,7 @@ signoff-flat:
 signoff-own:
 	$(MAKE) -k fourstate fourstate-fault scan-shift-lane scan-shift-top scan-shift-fault \
 	  check-vt-mix check-vt-mix-fault check-slices check-slices-fault check-clock-tree check-clock-tree-fault \
-	  check-floorplan-final check-floorplan-final-fault
+	  check-floorplan-final check-floorplan-final-fault check-handoff-sdc-fault
 
 # leaves 4 of the 15 cores to the own checks beside the sign-offs
 SIGNOFF_JOBS ?= 11
@@ -199,16 +199,6 @@ signoff-hse_lane:
 
 signoff-hse:
 	signoff run signoff/hse.toml --out $(SIGNOFF_OUT)/hse -j $(SIGNOFF_JOBS)
-
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
-handoff:
-	for level in hse_lane hse; do \
-	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc \
-	    $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
-	    cp build/$$level/results/$$file $(HANDOFF)/$$level/ || exit 1; \
-	  done; \
-	done
 
 # layout pictures for the run records
 PICTURE = QT_QPA_PLATFORM=offscreen PROJECT_ROOT=$(CURDIR) openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/picture.tcl
