@@ -18,7 +18,7 @@ LANE_FLOW = python3 $(CURDIR)/flow/scripts/source_dates.py $(CURDIR) $(LANE_BUIL
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-levels signoff-flat signoff-own signoff-hse_lane signoff-hse handoff pictures-routed check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
+.PHONY: lane-synth lane-floorplan lane-place lane-final lane-eco lane-vt-eco lane-abstract lane-views lane-clean signoff signoff-build signoff-checks signoff-levels signoff-flat signoff-handoff signoff-own signoff-hse_lane signoff-hse handoff pictures-routed check-targets check-targets-fault ci ci-model ci-function ci-flow pictures place
 
 include flow/hse/hse.mk
 include flow/sims.mk
@@ -143,8 +143,8 @@ ci-flow:
 	$(MAKE) hse-synth
 	signoff run signoff/hse.toml --early build/hse/results/1_2_yosys.v --out $(CI_OUT)/hse.early -j 4
 
-# every level from RTL to GDS, the hand-off views, then sign-off of the lane and the top and the
-# project's own checks; a failed check does not stop the others
+# every level from RTL to GDS and its timing views, then sign-off of the lane and the top, the
+# project's own checks and the hand-off; a failed check does not stop the others
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 
 signoff:
@@ -165,16 +165,16 @@ signoff-build:
 	$(MAKE) hse-route-patch
 	$(MAKE) hse-vt-eco
 	$(MAKE) hse-views
-	$(MAKE) handoff
 
 # sign-off of the lane, then of the top, whose levels and power checks read the lane's run (side by
 # side, the top's run found no lane run on its GDS and counted the lanes with no power), with the
-# project's other checks beside them, as none reads sign-off's results; then flat timing, which
-# reads sign-off's netlists and parasitics; every check runs, and the target fails if any does
+# project's other checks beside them, as none reads sign-off's results; then the hand-off, whose SDCs
+# are written as sign-off read the constraints, beside flat timing, which reads sign-off's netlists
+# and parasitics; every check runs, and the target fails if any does
 signoff-checks:
 	status=0; \
 	$(MAKE) -k -j2 signoff-levels signoff-own || status=1; \
-	$(MAKE) signoff-flat || status=1; \
+	$(MAKE) -k -j2 signoff-handoff signoff-flat || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -186,10 +186,13 @@ signoff-levels:
 signoff-flat:
 	$(MAKE) -k flat-timing flat-timing-fault
 
+signoff-handoff:
+	$(MAKE) -k handoff check-handoff-sdc-fault
+
 signoff-own:
 	$(MAKE) -k fourstate fourstate-fault scan-shift-lane scan-shift-top scan-shift-fault \
 	  check-vt-mix check-vt-mix-fault check-slices check-slices-fault check-clock-tree check-clock-tree-fault \
-	  check-floorplan-final check-floorplan-final-fault check-handoff-sdc-fault
+	  check-floorplan-final check-floorplan-final-fault
 
 # leaves 4 of the 15 cores to the own checks beside the sign-offs
 SIGNOFF_JOBS ?= 11

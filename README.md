@@ -92,7 +92,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | command | what it does |
 |---|---|
 | `bash .ci/run` (installs pytest from PyPI where `python3` has none, runs `make ci-model`, then `make ci-function` beside `make ci-flow`) | the test command: model tests and generated cases, bench, coverage and mutants of both levels, the lane to placement with its checks, the target check and its fault, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS and their hand-off views, then the sign-off of the lane and after it that of the top, with the project's other scripts beside them, then flat timing, each script with its fault; a failed check does not stop the others |
+| `make signoff` | both levels from RTL to GDS and their timing views, then the sign-off of the lane and after it that of the top, with the project's other scripts beside them, then the hand-off with its SDC check beside flat timing, each script with its fault; a failed check does not stop the others |
 | `make lane-final`, `make lane-eco`, `make lane-vt-eco`, `make lane-views` | the lane to GDS; its slew ECO on the routed database; its threshold-swap ECO (LVT and SLVT twins, setup to 10 ps, hold at FF); its LEF and its Liberty at each corner, each written in a session of its own from an SDC without the port driving cell |
 | `make hse-global-route`, `make hse-final`, `make hse-views` | the top to global route, or to GDS, around the lane's views; its own views |
 | `make hse-grt-hold` | hold repair, at the slow corner setup repair, and last slew and capacitance repair, of the globally routed top in sessions of one corner each (part of `make hse-final`) |
@@ -101,7 +101,7 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 wit
 | `make hse-eco-sizing` | second round of the routed ECO, on the first round's result (part of `make signoff`, followed by the threshold ECO): the same survey and steps, but slew and setup repaired by sizing alone (slew: each driver up its family until its pins are 15% under 320 ps; setup: repair_timing without buffering, cloning or buffer removal, then the cells of each remaining endpoint's worst data path tried at every size, clock network and hold buffers left alone), port registers brought within 30 ps of their mean and lanes within 28 ps, clock leaves sized from 80 ps at SS; every net keeps its routed parasitics except those of the new hold buffers |
 | `make hse-route-fix` | routes again each net of flow/hse/route_fix_nets.txt that the router's own check names, then fails if the check still names one; not part of `make signoff`: on the second round's layout the router did not end clean in four tries |
 | `make hse-route-patch` | the wire edits of flow/hse/route_patch.txt, each with its reason, made on the routed top's database statement by statement and read back from a DEF, then its final report and GDS (part of `make signoff`, after the second round of the routed ECO and before the last threshold ECO); a net that holds none of the wires to remove (a layout routed otherwise) is left as it is, with a line saying so, and a net that holds only some of them fails the stage |
-| `make handoff`, `check-handoff-sdc-fault` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels in build/handoff, and an SDC for each mode and corner, the committed SDC of the mode read as sign-off reads it (one corner a session, without the flow's settings, on the final layout and parasitics) and written by the timer (flow/scripts/handoff_sdc.tcl); then `check-handoff-sdc`, which reads each back on the same layout and fails on any constraint that differs from the signed set; its fault runs the check on each level's flow SDC (6_final.sdc) |
+| `make handoff`, `check-handoff-sdc-fault` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels in build/handoff, and an SDC for each mode and corner: the committed SDC of the mode as sign-off read it, written by the timer in a session that loads what sign-off's timing of that mode and corner loaded (flow/scripts/handoff_sdc.tcl), so it runs after the level's sign-off; then `check-handoff-sdc`, which reads each file back in the same way and fails on any constraint that differs from those that sign-off wrote out as it read them; its fault runs the check on each level's flow SDC (6_final.sdc) |
 | `make place` | both levels to placement, the top's placed timing and its drop estimate |
 | `make check-vt-mix`, `check-slices`, `check-clock-tree`, `check-floorplan-final`, each also as `-fault` | the project's checks of the final layouts |
 | `make scan-shift-lane`, `scan-shift-top`, `scan-shift-fault` | scan shift simulation through every chain |
