@@ -1,12 +1,13 @@
-"""Compare a hand-off SDC with the signed constraints, both as the timer writes them back.
+"""Compare a hand-off SDC with the constraints that sign-off read, both as the timer writes them.
 
 usage: compare_sdc.py LABEL SIGNED HANDOFF
 
-SIGNED is the committed SDC of a mode read on the final layout and written back by write_sdc;
-HANDOFF is the hand-off file read on the same layout and written back. Comments and blank lines
-are left out and continued lines joined; every other line must appear as often in one as in the
-other. Prints a FAIL line for each exception that differs and for the first ten other
-differences in each direction, counts the rest, and exits 1 on any difference.
+SIGNED is sign-off's effective.sdc of a mode and corner, the constraints as its timing session read
+them; HANDOFF is the hand-off file read back in a session that loads the same design, written in
+sign-off's units. Comments and blank lines are left out and continued lines joined; every other
+line must appear as often in one as in the other. Prints a FAIL line for each exception that
+differs and for the first ten other differences in each direction, counts the rest, and exits 1
+on any difference.
 """
 
 import collections
