@@ -378,6 +378,18 @@ area of the level (macros and lanes left out).
      - n/a
      - drc-draws.rst
 
+   * - lane sign-off at the present commit (twelfth run's lane, built with an empty build folder)
+     - hse_lane
+     - 61f90cd
+     - GDS and sign-off (PASS, 27 checks)
+     - +17.5 (sign-off)
+     - 0 (sign-off)
+     - +12.2 (sign-off, FF)
+     - not read
+     - 0 (36 of 84 windows)
+     - 4,891.1 (sign-off)
+     - handoff-constraints.rst
+
 Records:
 
 - lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of
@@ -402,4 +414,7 @@ Records:
 - drc-draws.rst: further draws of the DRC windows with sign-off's seeds on the eleventh run's
   layouts, and the windows that they and sign-off's own draw cover together (tallies in
   drc-windows-hse.txt and drc-windows-hse_lane.txt, written by flow/scripts/drc_windows.py).
+- handoff-constraints.rst: the hand-off SDCs written as sign-off read the constraints and their
+  check, the flow's hold exception narrowed to the crossings between the clocks and its effect on
+  the top's tree stage, the slice check of continuous integration, and the twelfth run.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

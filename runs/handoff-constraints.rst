@@ -1,0 +1,140 @@
+=====================================================
+Hand-off constraints and the flow's hold exception
+=====================================================
+
+This record covers three changes and the runs that showed their effect: the hand-off SDCs, which
+were copies of the flow's own SDC, the flow's hold exception between the two clocks, which was wider
+than its reason, and the check of the lane's sliced registers in continuous integration, which could
+not fail. The build folder of the eleventh run did not survive a change of machine, so every figure
+here comes from runs made on the commits named.
+
+
+The hand-off SDC was the flow's SDC
+===================================
+
+``make handoff`` copied each level's ``6_final.sdc``. ORFS writes that file from the constraints of
+the clock tree session (``4_cts.sdc``), and the later stages copy it forward. Those sessions read the
+committed SDC with ``HSE_FLOW_SDC`` set, so the file carried the flow's settings:
+
+- the top's had the flow's exception ``set_false_path -hold -to [get_clocks axi_clk]`` and
+  ``set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]``, which removed every hold
+  check on the AXI4-Lite inputs, on the register file's own axi_clk paths and on every crossing
+  between the clocks (write_sdc keeps exceptions and drops comments, so the reason that confines
+  them to the flow's two-corner sessions was lost);
+- the lane's lacked func mode's ``set_case_analysis 0`` on scan_en;
+- both referred their port delays to the register that ``at_mean_arrival`` chose in the clock tree
+  session, on placement estimates, not to the one that sign-off chooses on the final parasitics;
+- neither level handed off its shift-mode SDC.
+
+The hand-off now has an SDC for each level, mode and corner, written by
+``flow/scripts/handoff_sdc.tcl`` in a session that loads what sign-off's timing session of that mode
+and corner loaded (its Liberty files, the final layout, its extracted parasitics, the committed SDC
+and its variables, all read from sign-off's timing script), in sign-off's order, and writes the
+constraints back with write_sdc. The files therefore come after the level's sign-off. The check
+(``check-handoff-sdc``, part of ``make handoff``) reads each file back in the same way, writes it in
+sign-off's units and compares it line by line with sign-off's ``effective.sdc`` of that mode and
+corner, the constraints as sign-off read them; ``check-handoff-sdc-fault`` runs it on each level's
+``6_final.sdc`` and must see it fail.
+
+A first version wrote the files from the flow's ORFS settings and the flow's ``6_final.spef``. On the
+lane it picked the same reference register as sign-off in func mode, but in shift mode another one at
+every corner (``record_low[33]`` against sign-off's ``u_depth_plane/stage2_carry[2]`` at SS, for
+example), since sign-off reads its own Liberty of the sequential cells and its own extraction. That
+version was replaced before any hand-off was made with it.
+
+On the lane of the twelfth run (below), whose flow inputs are those of the eleventh run, with its
+sign-off ``build/signoff/hse_lane_s16``, at 7d9328f:
+
+.. code-block:: text
+
+   PASS hse_lane func fast: 942 constraints, equal to the signed ones
+   PASS hse_lane func typical: 942 constraints, equal to the signed ones
+   PASS hse_lane func slow: 942 constraints, equal to the signed ones
+   PASS hse_lane shift typical: 942 constraints, equal to the signed ones
+   PASS hse_lane shift fast: 942 constraints, equal to the signed ones
+   PASS hse_lane shift slow: 942 constraints, equal to the signed ones
+
+and on the lane's own ``6_final.sdc``, as the fault:
+
+.. code-block:: text
+
+   FAIL hse_lane func slow: the hand-off SDC has 612 more constraints that the signed constraints lack
+   FAIL hse_lane func slow: the hand-off SDC lacks an exception of the signed constraints: set_case_analysis 0 [get_ports {scan_en}]
+   FAIL hse_lane func slow: the hand-off SDC lacks 612 more constraints of the signed constraints
+
+(each preceded by ten named port delays, which refer to ``edge_plane[2].u_plane/stage1_c[34]`` in the
+flow's file and to ``u_depth_plane/stage2_carry[2]`` in sign-off's). The reference register differs
+between corners in sign-off's own reading too (SS ``u_depth_plane/stage2_carry[2]``, FF
+``u_depth_plane/stage2_sum[3]``, TT ``u_depth_min/stage7_minimum[17]``), which is why there is one
+file per corner.
+
+
+The flow's hold exception narrowed
+==================================
+
+The exception exists because OpenSTA, with both corners loaded in one session, gives the generated
+axi_clk one corner's clock latency at the other corner too, so that a path between clk and axi_clk
+compares a launch and a capture of different corners. ``-to [get_clocks axi_clk]`` also covered paths
+within axi_clk and the AXI4-Lite inputs, whose launch and capture carry the same corner's latency.
+Since e268485 the exception is ``-from clk -to axi_clk`` and ``-from axi_clk -to clk``.
+
+The tree stage of the top was run twice on the same placed database (this run's ``3_place.odb``, 8
+threads): once with the narrowed exception (the run below) and once with the earlier SDC
+(``HSE_FUNC_SDC`` set to the file of 771451a, in a copy of the build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - hold endpoints found after the tree
+     - hold buffers
+     - components
+   * - earlier (to axi_clk, axi_clk to clk)
+     - 9,867
+     - 95
+     - 63,474
+   * - narrowed (clk to axi_clk, axi_clk to clk)
+     - 9,877
+     - 95
+     - 63,484
+
+The ten further cells are hold buffers in front of input buffers of nine AXI4-Lite address inputs
+(``s_axi_awaddr[2]``, ``[4]`` to ``[11]``) and on the scan input of ``u_reset/axi_open``, an axi_clk
+to axi_clk path: paths that the hold stage after global routing repaired one corner at a time in the
+eleventh run. No false miss of the kind that the exception is for appeared on them. The layout
+therefore changes, and the top is built again from the tree stage on.
+
+
+The slice check in continuous integration
+=========================================
+
+``check_targets.tcl`` read ``off their column`` from the slice report of stage 3_1, which the slice
+script writes right after it sets every register on its target, so the count was 0 by construction.
+It now reads the placed lane (``3_place.odb``) and the database that the slice script left
+(``3_1_place_gp_skip_io.odb``), and fails on any sliced register that is not firm, not at its
+place, or missing. Its fault moves one sliced register 5 um east in the placed lane; in continuous
+integration from a clean clone of aae58c2 (empty HOME, 06:08 to 06:20, ``ci passed``):
+
+.. code-block:: text
+
+   sliced registers   1688, 0 off their column, 0 moved along it, 0 not firm, 0 missing (worst 0.000 um)
+   FAIL 1 of 1688 sliced registers are off their column, 0 moved along it, 1 not firm, 0 missing
+
+
+Twelfth run: make signoff with an empty build folder
+====================================================
+
+The lane's flow (``make lane-final lane-eco lane-vt-eco lane-views``, 8 threads) ran from 04:09 to
+05:36 with an empty build folder; no commit since the eleventh run changes an input of it. Its
+sign-off at 61f90cd (``--out build/signoff/hse_lane_s16 -j 6``, 15 minutes beside the top's flow)
+gave SIGNOFF PASS, 27 checks, with the eleventh run's figures (setup +17.52 ps, hold +12.16 ps,
+32,500 cells at synthesis, 34.55 clocks per tile)::
+
+   SIGNOFF PASS hse_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``make signoff`` started at 05:36 and was stopped at 05:59, after the top's tree stage, to take up
+the Makefile of 7d9328f, in which the hand-off runs after the sign-offs; it was started again at
+05:59 and resumed at global route.
+
+The top's global route and the hold stage after it (one corner a session) ended by 06:35; the hold
+stage put in 115 hold buffers at FF in its first round and 21 in its second.

@@ -11,17 +11,30 @@ hardened partition, `hse_lane`.
 
 ## Status
 
-**Both levels are signed off. One `make signoff` from a clean checkout, with an empty build
-folder, built both levels to GDS and gave SIGNOFF PASS for hse_lane (27 checks) and for hse (30
-checks), the locked limits compared, and the project's own checks passed** (flat timing, clock
-tree, Vt mix, slices, floorplan, four-state and scan shift simulation, each failing on its bad input
-in the same run). This is the eleventh run, a clone of e4dd31a brought forward to 9a80261 before its
-checks (Makefile order of the checks and sign-off job count only), 10:23 to 17:34, 7 h 11 min
-(runs/top-closure.rst). Every figure equals the tenth run's. The picture is the eleventh run's final
-top, drawn by `make pictures-routed`; it is byte for byte the tenth run's picture.
+**The present commit's top has not been signed off.** The flow's hold exception between clk and
+axi_clk now covers only the crossings between the two clocks (e268485), and with it the tree stage
+puts ten more hold buffers on the AXI4-Lite address inputs and on one axi_clk scan path, so the
+top's layout differs from the signed one (runs/handoff-constraints.rst). A `make signoff` of the
+present commit with an empty build folder (the twelfth run) had reached the
+top's detailed route at this commit. The lane's flow
+inputs are unchanged: its sign-off at 61f90cd gave SIGNOFF PASS (27 checks) with the eleventh run's
+figures. The hand-off SDCs are written as sign-off read the constraints, one per level, mode and
+corner; the lane's six equal sign-off's reading and its flow SDC fails the check, and the top's have
+not been written yet.
+
+**The figures below are those of the eleventh run**, whose layouts were built with the earlier,
+wider flow exception: one `make signoff` from a clean checkout, with an empty build folder, built
+both levels to GDS and gave SIGNOFF PASS for hse_lane (27 checks) and for hse (30 checks), the
+locked limits compared, and the project's own checks passed (flat timing, clock tree, Vt mix,
+slices, floorplan, four-state and scan shift simulation, each failing on its bad input in the same
+run). It was a clone of e4dd31a brought forward to 9a80261 before its checks, 10:23 to 17:34,
+7 h 11 min (runs/top-closure.rst). The picture is the eleventh run's final top, drawn by
+`make pictures-routed`. Its build folder did not survive a change of machine.
 
 Open:
 
+- The top of the present commit: not yet built to GDS or signed off (twelfth run under way), and no
+  hand-off of it written.
 - The top's margins are thin in hold (+4.7 ps at FF) and static drop (1.98% of its 2.0% share).
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
