@@ -136,5 +136,11 @@ gave SIGNOFF PASS, 27 checks, with the eleventh run's figures (setup +17.52 ps, 
 the Makefile of 7d9328f, in which the hand-off runs after the sign-offs; it was started again at
 05:59 and resumed at global route.
 
-The top's global route and the hold stage after it (one corner a session) ended by 06:35; the hold
+The top's global route and the hold stage after it (one corner a session) ended at 06:30; the hold
 stage put in 115 hold buffers at FF in its first round and 21 in its second.
+The detailed route ran from 06:31 to 07:54 (83 minutes, 8 threads, 22.3 GB peak) and ended with 0
+violations: 17,931, 2,106, 1,351, 32, 5, 1, 1, 0 after its iterations (the eleventh run: 18,068,
+2,307, 1,311, 30, 10, 2, 0). The threshold ECO after it read SS setup -32.3 ps (21 endpoints) and FF
+hold -8.0 ps (3 endpoints); it turned 9 cells on the failing hold paths to RVT and 94 cells to LVT
+for setup, and left SS setup +1.3 ps and FF hold +0.8 ps. The first round of the routed ECO began
+at 08:16.
