@@ -390,6 +390,18 @@ area of the level (macros and lanes left out).
      - 4,891.1 (sign-off)
      - handoff-constraints.rst
 
+   * - twelfth run, top: narrowed flow exception, make signoff with an empty build folder (not finished when recorded)
+     - hse
+     - 7d9328f
+     - routed ECO, first round, and the threshold ECO after it
+     - -13.5 (flow, one endpoint)
+     - not read
+     - +0.6 (flow, FF)
+     - not read
+     - 0 (router)
+     - not read
+     - handoff-constraints.rst
+
 Records:
 
 - lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of

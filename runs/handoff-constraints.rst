@@ -142,5 +142,12 @@ The detailed route ran from 06:31 to 07:54 (83 minutes, 8 threads, 22.3 GB peak)
 violations: 17,931, 2,106, 1,351, 32, 5, 1, 1, 0 after its iterations (the eleventh run: 18,068,
 2,307, 1,311, 30, 10, 2, 0). The threshold ECO after it read SS setup -32.3 ps (21 endpoints) and FF
 hold -8.0 ps (3 endpoints); it turned 9 cells on the failing hold paths to RVT and 94 cells to LVT
-for setup, and left SS setup +1.3 ps and FF hold +0.8 ps. The first round of the routed ECO began
-at 08:16.
+for setup, and left SS setup +1.3 ps and FF hold +0.8 ps. The first round of the routed ECO
+(08:13 to 09:30, 12 threads as its script sets) moved two late clock branches at FF (port registers
+from 27.3 to 23.5 ps apart), made 243 new or resized cells, left SS setup at -20.9 ps on one endpoint
+before routing and routed the whole top again to 0 violations (18,002, 2,270, 1,337, 23, 5, 5, 0).
+The threshold ECO after it read SS setup -40.7 ps (2 endpoints) and FF hold -2.4 ps (5 endpoints),
+turned 14 cells to RVT for hold and 6 to LVT for setup, and left SS setup at -13.5 ps on one
+endpoint, FF hold +0.6 ps. The second round of the routed ECO (sizing only) came next. These are the
+flow's own figures; no sign-off of this top has run. This record ends here, at 09:40; the run went
+on.

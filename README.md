@@ -15,12 +15,13 @@ hardened partition, `hse_lane`.
 axi_clk now covers only the crossings between the two clocks (e268485), and with it the tree stage
 puts ten more hold buffers on the AXI4-Lite address inputs and on one axi_clk scan path, so the
 top's layout differs from the signed one (runs/handoff-constraints.rst). A `make signoff` of the
-present commit with an empty build folder (the twelfth run) had reached the
-top's detailed route at this commit. The lane's flow
-inputs are unchanged: its sign-off at 61f90cd gave SIGNOFF PASS (27 checks) with the eleventh run's
-figures. The hand-off SDCs are written as sign-off read the constraints, one per level, mode and
-corner; the lane's six equal sign-off's reading and its flow SDC fails the check, and the top's have
-not been written yet.
+present commit with an empty build folder (the twelfth run) had routed the top with 0 violations and
+finished the first round of its routed ECO and the threshold ECO after it when this commit was made;
+there the flow read SS setup -13.5 ps on one endpoint, which the later stages (the second ECO round,
+the route patch, the last threshold ECO) have yet to close. The lane's flow inputs are unchanged:
+its sign-off at 61f90cd gave SIGNOFF PASS (27 checks) with the eleventh run's figures. The hand-off
+SDCs are written as sign-off read the constraints, one per level, mode and corner; the lane's six
+equal sign-off's reading and its flow SDC fails the check, and the top's have not been written yet.
 
 **The figures below are those of the eleventh run**, whose layouts were built with the earlier,
 wider flow exception: one `make signoff` from a clean checkout, with an empty build folder, built
@@ -33,8 +34,9 @@ run). It was a clone of e4dd31a brought forward to 9a80261 before its checks, 10
 
 Open:
 
-- The top of the present commit: not yet built to GDS or signed off (twelfth run under way), and no
-  hand-off of it written.
+- The top of the present commit: not yet through its last ECO stages or signed off (twelfth run
+  under way), and no hand-off of it written. Whether the route patch and the route fix, made for
+  the ninth run's layout, still do anything on it is not yet known.
 - The top's margins are thin in hold (+4.7 ps at FF) and static drop (1.98% of its 2.0% share).
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
