@@ -69,6 +69,19 @@ between corners in sign-off's own reading too (SS ``u_depth_plane/stage2_carry[2
 file per corner.
 
 
+The top's hand-off files need the top's sign-off and have not been written. The scripts were tried
+on the top's tree stage database (this run's ``4_cts.odb``) with the flow's slow Liberty files
+standing in for sign-off's and no parasitics: the committed func SDC read and written back, and the
+flow's ``4_cts.sdc`` (which the later stages copy to ``6_final.sdc``) read back, compared as the
+check compares them:
+
+.. code-block:: text
+
+   FAIL hse func slow: the hand-off SDC has an exception that the signed constraints lack: set_false_path -hold -from [get_clocks {axi_clk}] -to [get_clocks {clk}]
+   FAIL hse func slow: the hand-off SDC has an exception that the signed constraints lack: set_false_path -hold -from [get_clocks {clk}] -to [get_clocks {axi_clk}]
+   FAIL hse func slow: the hand-off SDC has 2166 more constraints that the signed constraints lack
+   FAIL hse func slow: the hand-off SDC lacks 2166 more constraints of the signed constraints
+
 The flow's hold exception narrowed
 ==================================
 
