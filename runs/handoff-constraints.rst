@@ -277,3 +277,64 @@ Two changes follow.
   estimated before the route, with the new nets unrouted in the session. This round has not been
   run through its route: the third round is to run again from the second round's layout, followed
   by the threshold ECO, views and sign-off.
+
+The third round with the crossing sizing, from the second round's layout
+------------------------------------------------------------------------
+
+``make signoff`` from the second round's layout as the threshold ECO left it (its checksums moved
+back, so that every earlier stage was skipped), started at 22:31 at 87fc921. The third round sized
+19 crossing drivers and split 9 nets, as in its dry run, and its route ended with 0 violations
+(18,206, 2,312, 1,365, 41, 7, 7, 0; 46 minutes). The threshold ECO after it read SS setup +2.7 ps
+and FF hold +2.6 ps, turned the drivers of two nets over 310 ps to LVT (wire7627, wire7632), and
+left their pins at 364.1 and 367.2 ps. The lane's sign-off gave SIGNOFF PASS again (27 checks); the
+top's::
+
+   SIGNOFF FAIL hse (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   electrical  slew/func/SS: 2 pins over; worst eco_split_8/A 0.3672 ns (at most 0.32), wire7626/A 0.3641 ns
+   clocks      port_skew/func/SS/clk: 0.051611 ns (at most 0.04545),
+               g_column[7].u_collector/u_queue/read_pointer[0]$_SDFFE_PP0P_/CLK at 0.7109, mean 0.7626;
+               38 of 1025 port registers over
+   slack       setup +2.7 ps at SS; hold +13.5 ps at SS, +10.3 ps at TT, +2.6 ps at FF
+   ir          1.98% VDD; power 195.0 mW; 61,423 cells placed, cell area 8,525.7 um2
+
+Its hand-off and flat timing were stopped once the causes below were found.
+
+Slew. Both nets cross lane 7 in the channel west of it, on the guides that the global route gave
+them: net7626 (wire7627, BUFx10 after sizing, south band, to wire7626/A in the north band) went on
+M3 for 119 um up the channel (3.73 kohm in 6_final.spef) and on M2 for 54 um along the bands
+(1.62 kohm), 34.2 fF in all; net7631 (wire7632, BUFx24, to the split buffer eco_split_8) the same
+way. Sizing and splitting leave that wire as it is. Of the top's signal wire, 2,564 um were on M7,
+and no crossing used M7 over a lane, though the lanes block M1 to M6 only.
+
+Port register skew. The stage of clk_tap_8_feed_2, at the south end of the clock feed that takes
+tap 8's clock across the lane row, went from 82.8 ps to 55.3 ps at SS, with the feed's route the
+same wire for wire (M5 up the channel at x 579.660 um): its load fell from 29.8 to 20.2 fF. On the
+second round's route net7626 ran on the next M5 track (x 579.612 um) for its whole length; the
+third round resized its driver, the global route gave it new guides, and it left M5. All of column
+7's south band registers moved 29 ps earlier, after the routed ECO had balanced them on the earlier
+parasitics. On this route the feeds of taps 4 to 7 each had a data net on the next M5 track, those
+of taps 2, 3 and 8 none.
+
+Two changes follow.
+
+- The third round rewrites the route guides of every net that runs from one band to the other before
+  its detailed route (``ECO_CROSSING_LAYERS``, hse_crossing_guides.tcl): vertical M3 and M5 guides
+  longer than 10 um go to M7, widened by three gcells on each side, horizontal M2 guides longer than
+  10 um go to M4, and wherever another guide of the net meets a moved one, via guides and a plain
+  guide on each layer of the step join them. This also takes the data nets off the M5 tracks beside
+  the clock feeds. A trial on the third round's layout that routed the 106 crossings alone, with a
+  first version that gave no plain guides at the joins, stopped after 15 minutes at DRT-1231 on
+  u_feeder/g_stage[0].data[61]$_DFF_P_/SE, a scan enable load; whether the missing guides caused it
+  was not established, and the trial was not run again.
+- The threshold ECO at the top now first slows clock cells where port registers sit more than 30 ps
+  before the mean on the final routes (``VT_SKEW_AIM``): the topmost cell above such a register
+  that is above no lane or SRAM and all of whose registers sit at least 8 ps before the mean, turned
+  to RVT, which keeps the route. On the third round's layout (a copy, outside the build) it turned
+  clk_tap_8_feed_1, clk_tap_8_feed_2, clk_tap_8_feed_3, clk_tap_2_feed_1 and clk_tap_2_feed_2 to RVT
+  and left port registers 27.0 ps from the mean at SS and 20.5 ps at FF, SS setup +6.8 ps (from
+  +2.7 ps), SS hold +13.5 ps and FF hold +3.2 ps, by its own timing. Its first version looked at
+  port registers alone, slowed the trunk, which moved the mean with every register, and then, with
+  the mean's late bound in its test, clk_tap_8_out_1 (above lane 7) and clk_tap_2_out_1, which left
+  scan_out[14] at -11.7 ps of setup and g_column[1].arrive_item[2] at -2.6 ps of hold at SS.
+
+The top is being built again from the second round's layout with both changes.

@@ -116,7 +116,9 @@ hse-eco-sizing:
 # third round of the routed ECO, on the second round's result (after its threshold ECO): the second
 # round's settings, and every net that runs from one band to the other over a lane has its driver
 # sized until its pins are under 200 ps on the present route, and gets a buffer in its loads' band
-# where sizing cannot reach that or the slew aim (ECO_SPLIT_CROSSINGS, hse_eco.tcl). On the twelfth
+# where sizing cannot reach that or the slew aim (ECO_SPLIT_CROSSINGS, hse_eco.tcl); before its
+# detailed route the guides of every such net go to M7 across the lane row and to M4 along the bands
+# (ECO_CROSSING_LAYERS, hse_crossing_guides.tcl). On the twelfth
 # run sign-off found wire7661/A at 333.9 ps at SS after the second round, its driver already BUFx24,
 # and g_column[1].u_collector/net7272 at 341.9 ps after a third round that split that net alone. The checksums of the earlier rounds, where they matched the layout it started from, are
 # moved to its result, and its own (6_eco_split.md5) keeps it from running twice on one layout.
@@ -131,7 +133,7 @@ hse-eco-split:
 	   for stage in $$(cat eco_split_stages.txt); do cp 6_eco_split.md5 $$stage.md5; done); \
 	fi
 hse_eco_split = cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && ECO_STEP=$(1) CORNERS=$(2) \
-  ECO_SIZING_ONLY=1 ECO_SPLIT_CROSSINGS=1 ECO_SKEW_MARGIN=0 ECO_LANE_AIM=28 ECO_CLOCK_SLEW_SS=80 \
+  ECO_SIZING_ONLY=1 ECO_SPLIT_CROSSINGS=1 ECO_CROSSING_LAYERS=1 ECO_SKEW_MARGIN=0 ECO_LANE_AIM=28 ECO_CLOCK_SLEW_SS=80 \
   ECO_SURVEY_NAME=eco_split_fast.txt \
   openroad -no_init -no_splash -threads $(3) -exit $(HSE_ROOT)/flow/scripts/hse_eco.tcl \
   > $(HSE_BUILD)/logs/6_eco_split_$(1).log
@@ -180,10 +182,12 @@ hse-route-patch:
 	   for stage in $$(cat route_patch_stages.txt); do cp 6_route_patch.md5 $$stage.md5; done); \
 	fi
 # threshold-swap ECO of the routed top (hse_vt_eco.tcl), one corner a session, then its final
-# report and GDS again; its checksum of 6_final.odb keeps it from running twice on one layout, and
-# where it ran on the routed ECO's result, it notes its own result as the routed ECO's too
+# report and GDS again. It first slows clock cells where port registers sit more than 30 ps before
+# the mean on the final routes (VT_SKEW_AIM, the plan's bound as the routed ECO takes it). Its
+# checksum of 6_final.odb keeps it from running twice on one layout, and where it ran on the routed
+# ECO's result, it notes its own result as the routed ECO's too.
 hse_vt_eco = cd $(FLOW_HOME) && . $(HSE_BUILD)/objects/vars.sh && VT_ECO_STEP=$(1) CORNERS=$(2) \
-  openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_vt_eco.tcl \
+  VT_SKEW_AIM=30 openroad -no_init -no_splash -threads 8 -exit $(HSE_ROOT)/flow/scripts/hse_vt_eco.tcl \
   > $(HSE_BUILD)/logs/6_vt_eco_$(1).log
 
 hse-vt-eco:

@@ -1188,6 +1188,19 @@ if {$reroute eq "all"} {
   error "ECO_REROUTE is all or changed, not: $reroute"
 }
 
+# ECO_CROSSING_LAYERS=1 (the third round): the guides of every net that runs from one band to the
+# other over a lane go to M7 for their crossing and to M4 for their long runs in the bands
+# (hse_crossing_guides.tcl). On the twelfth run's third round every crossing kept its M3 column in a
+# channel, and sign-off read eco_split_8/A at 367.2 ps and wire7626/A at 364.1 ps at SS after it, one
+# driver already BUFx24 and both turned to LVT.
+if {[::eco_setting ECO_CROSSING_LAYERS 0]} {
+  if {$reroute ne "all"} {
+    error "ECO_CROSSING_LAYERS needs ECO_REROUTE=all, as only an unrouted net follows its new guides"
+  }
+  source $::env(HSE_ROOT)/flow/scripts/hse_crossing_guides.tcl
+  ::crossing_guides [::eco_setting ECO_CROSSING_PROMOTE_UM 10.0]
+}
+
 # the flow's own arguments of detailed_route (scripts/detail_route.tcl)
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer

@@ -16,7 +16,10 @@
 #     slack through it is at least VT_ECO_ROOM ps, then turns RVT cells on the worst path of each
 #     endpoint that misses setup to LVT, worst endpoint first, until none misses or no swap is left
 #     on the failing paths. Writes 6_1_fill.odb for the flow's final report and GDS.
-#   VT_ECO_STEP=check (fast corner): reports hold on the swapped database.
+#   VT_ECO_STEP=check (fast corner): reports hold on the swapped database, and with VT_SKEW_AIM the
+#     port register skew.
+#   With VT_SKEW_AIM (the top), the swap step first turns clock cells to the slower threshold where
+#     port registers sit more than VT_SKEW_AIM ps before the mean (see "port register skew" below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 suppress_message STA 1212
@@ -126,6 +129,182 @@ proc ::vt_swap {name to} {
   return 1
 }
 
+
+# ---- port register skew (VT_SKEW_AIM, the top alone) ----
+# The clock feeds that take each tap's clock across the lane row to the south band run up a channel
+# on M5, and their delay moves with what the detailed route puts beside them: on the twelfth run's
+# third round the feed of column 7 (clk_tap_8_feed_1_net) lost a data net on the next M5 track,
+# went from 29.8 to 20.2 fF, and its stage from 82.8 to 55.3 ps at SS, so that sign-off found 38
+# port registers of column 7's collector up to 51.6 ps before the mean against 45.45 ps. The routed
+# ECO balances the clock on the parasitics that it starts from, before its route. Here, on the
+# final routes, each port register earlier than the mean by more than VT_SKEW_AIM ps has the
+# topmost clock cell above it that can be slowed turned to the slower threshold, which keeps the
+# route: a cell above no lane or SRAM whose registers, port registers or not, all sit at least
+# VT_SKEW_ROOM ps before the mean, so that it moves early registers alone. (A trial on that layout
+# that looked at port registers alone slowed clk_tap_8_out_1, above lane 7, and clk_tap_2_out_1,
+# above column 1's arrive_item registers, and left scan_out[14] at -11.7 ps of setup and
+# g_column[1].arrive_item[2] at -2.6 ps of hold at SS.)
+
+# clock pins of the registers that a data port reaches or that reach an output port (as the routed
+# ECO takes them, hse_eco.tcl)
+proc ::vt_port_register_instances {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend sources [get_full_name $pin]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_full_name $port] ni $sources} {
+      lappend inputs $port
+    }
+  }
+  set instances [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set instances [get_full_name [$pin instance]] 1
+    }
+  }
+  return $instances
+}
+
+# {pin_name latency_ps} of the port registers of clk, midway between early and late arrival as
+# sign-off's clock arrival helpers give it, and the mean over all of clk's registers
+proc ::vt_port_latencies {instances} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set found {}
+  dict for {pin corners} [dict get $all clk] {
+    if {[dict exists $instances [get_full_name [$pin instance]]]} {
+      dict set found [get_full_name $pin] [sta::time_sta_ui [lindex $corners 1]]
+    }
+  }
+  return [list $found [mean_clock_arrival clk]]
+}
+
+# the cells of the clock path above a clock pin, leaf first: buffers, inverters and clock gates
+proc ::vt_clock_cells {pin_name} {
+  set cells {}
+  set pin [get_pins $pin_name]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach net_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set driver $net_pin
+      }
+    }
+    if {$driver eq ""} {
+      return $cells
+    }
+    set instance [$driver instance]
+    set master [get_property $instance ref_name]
+    set name [get_full_name $instance]
+    if {[string match ICG* $master]} {
+      set pin [get_pins $name/CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set pin [get_pins $name/A]
+    } else {
+      return $cells
+    }
+    lappend cells $name
+  }
+  error "vt skew: the clock path above $pin_name is deeper than 64 cells"
+}
+
+# {pin_name latency_ps} of every clock pin of clk that sign-off's helpers time, macros among them
+proc ::vt_sink_latencies {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set found [get_full_name $pin] [sta::time_sta_ui [lindex $corners 1]]
+  }
+  return $found
+}
+
+proc ::vt_is_macro_pin {pin_name} {
+  return [[[sta::sta_to_db_inst [[get_pins $pin_name] instance]] getMaster] isBlock]
+}
+
+proc ::vt_skew_report {when latencies mean} {
+  set low [tcl::mathfunc::min {*}[dict values $latencies]]
+  set high [tcl::mathfunc::max {*}[dict values $latencies]]
+  puts [format "vt skew, %s corner, %s: %d port registers of clk from %.1f to %.1f ps, mean of all registers %.1f ps, skew %.1f ps" \
+    $::corner $when [dict size $latencies] $low $high $mean [expr {max($mean - $low, $high - $mean)}]]
+}
+
+proc ::vt_balance_skew {aim room kept} {
+  set instances [::vt_port_register_instances]
+  lassign [::vt_port_latencies $instances] latencies mean
+  ::vt_skew_report "before the clock swaps" $latencies $mean
+  # every clock pin of clk (registers, and the lanes' and SRAMs' clock pins) under each cell
+  set sinks [::vt_sink_latencies]
+  set paths [dict create]
+  set under [dict create]
+  foreach pin [dict keys $sinks] {
+    set cells [::vt_clock_cells $pin]
+    dict set paths $pin $cells
+    foreach cell $cells {
+      dict lappend under $cell $pin
+    }
+  }
+  set above_macro [dict create]
+  foreach pin [dict keys $sinks] {
+    if {[::vt_is_macro_pin $pin]} {
+      foreach cell [dict get $paths $pin] {
+        dict set above_macro $cell 1
+      }
+    }
+  }
+  set swapped 0
+  set tried [dict create]
+  for {set round 1} {$round <= 40} {incr round} {
+    set chosen [dict create]
+    set early 0
+    dict for {pin latency} $latencies {
+      if {$mean - $latency <= $aim} {
+        continue
+      }
+      incr early
+      # the topmost cell above the register that may be slowed
+      foreach cell [lreverse [dict get $paths $pin]] {
+        if {[dict exists $tried $cell] || [dict exists $kept $cell]
+            || [::vt_twin [get_property [get_cells $cell] ref_name] $::vt_fast $::vt_slow] eq ""} {
+          continue
+        }
+        if {[dict exists $above_macro $cell]} {
+          continue
+        }
+        set latest [tcl::mathfunc::max {*}[lmap p [dict get $under $cell] {dict get $sinks $p}]]
+        if {$latest <= $mean - $room} {
+          dict set chosen $cell $pin
+          break
+        }
+      }
+    }
+    if {$early == 0} {
+      break
+    }
+    if {[dict size $chosen] == 0} {
+      puts "vt skew: $early port registers still more than $aim ps before the mean, and no clock cell above them can be slowed"
+      break
+    }
+    foreach cell [dict keys $chosen] {
+      if {[::vt_swap $cell $::vt_slow]} {
+        incr swapped
+        dict set tried $cell 1
+        puts [format "vt skew: %s turned to %s (above %s, %.1f ps before the mean)" $cell $::vt_slow \
+          [dict get $chosen $cell] [expr {$mean - [dict get $latencies [dict get $chosen $cell]]}]]
+      }
+    }
+    ::vt_annotate
+    lassign [::vt_port_latencies $instances] latencies mean
+    set sinks [::vt_sink_latencies]
+    ::vt_skew_report "after round $round of the clock swaps" $latencies $mean
+  }
+  puts "vt skew: $swapped clock cells turned to the slower threshold ($::vt_slow) for port register skew"
+  return $tried
+}
+
 ::vt_figures before
 switch $step {
   hold_paths {
@@ -149,6 +328,12 @@ switch $step {
     }
     set to_rvt 0
     set kept {}
+    if {[info exists ::env(VT_SKEW_AIM)] && $::env(VT_SKEW_AIM) ne ""} {
+      # the cells slowed here are kept from the setup and slew swaps below
+      set kept [::vt_balance_skew $::env(VT_SKEW_AIM) \
+        [expr {[info exists ::env(VT_SKEW_ROOM)] ? $::env(VT_SKEW_ROOM) : 8.0}] $kept]
+      ::vt_figures "after the clock swaps"
+    }
     set channel [open $hold_list]
     while {[gets $channel line] >= 0} {
       set name [lindex $line 0]
@@ -259,6 +444,10 @@ switch $step {
   }
   check {
     report_checks -path_delay min -group_path_count 10 -format end
+    if {[info exists ::env(VT_SKEW_AIM)] && $::env(VT_SKEW_AIM) ne ""} {
+      lassign [::vt_port_latencies [::vt_port_register_instances]] latencies mean
+      ::vt_skew_report "after the threshold ECO" $latencies $mean
+    }
   }
   default {
     error "unknown VT_ECO_STEP $step"
