@@ -22,11 +22,15 @@ at SS against 320 ps (a net that crosses lane 3, its driver already the largest 
 routed to 0 violations, and its sign-off failed on another lane crossing, net7272 of column 1's
 collector at 341.9 ps, which had read 235.1 ps on the earlier route. The threshold ECO now also
 swaps the drivers of such nets to LVT (on that top sign-off read 321.8 ps, still over, and passed
-its 29 other checks with setup +9.6 ps at SS and hold +4.3 ps at FF), and
-the third round now sizes the driver of every lane crossing to 200 ps on the present route and
-splits those that sizing cannot bring there; that round has been tried up to its route only, not
-routed or signed off. The lane's flow inputs are unchanged: its sign-off in the twelfth run gave
-SIGNOFF PASS (27 checks) with the eleventh run's figures, twice (at 61f90cd and at 66b5e4d). The
+its 29 other checks with setup +9.6 ps at SS and hold +4.3 ps at FF). The third round then sized
+the driver of every lane crossing to 200 ps on the present route and split those that sizing could
+not bring there; its route left two crossings at 364.1 and 367.2 ps on M3 in the channel west of
+lane 7, and column 7's port registers 51.6 ps before the mean at SS, where its clock feed lost a
+data net from the next track. The third round now moves the route guides of every lane crossing to
+M7 and M4, and the threshold ECO slows clock feed cells where port registers sit more than 30 ps
+before the mean on the final routes; the top is being built again with both. The lane's flow inputs are unchanged: its sign-off gave
+SIGNOFF PASS (27 checks) with the eleventh run's figures three times (at 61f90cd, 66b5e4d and
+87fc921). The
 hand-off SDCs are written as sign-off read the constraints, one per level, mode and corner; on the
 second round's top all twelve equalled sign-off's reading, and each level's flow SDC failed the
 check, the top's on its two hold exceptions.
@@ -42,9 +46,9 @@ run). It was a clone of e4dd31a brought forward to 9a80261 before its checks, 10
 
 Open:
 
-- The top of the present commit: not signed off. Its layout is to be built again from the second
-  round of the routed ECO (third round with the lane-crossing sizing, threshold ECO, views,
-  sign-off, hand-off and flat timing). The route patch and the route fix, made for the ninth run's
+- The top of the present commit: not signed off. Its layout is being built again from the second
+  round of the routed ECO (third round with the lane-crossing sizing and guides, threshold ECO with
+  the clock swaps, views, sign-off, hand-off and flat timing). The route patch and the route fix, made for the ninth run's
   layout, are outside `make signoff`: the patch changed nothing on the tenth to twelfth runs'
   layouts.
 - Lane crossings: the slew of a net that crosses a lane changed by up to 45% between two routes of
