@@ -438,6 +438,30 @@ area of the level (macros and lanes left out).
      - 8,522.0 (sign-off)
      - handoff-constraints.rst
 
+   * - twelfth run, top: third round with the crossing sizing, from the second round's layout
+     - hse (lane sign-off beside it: PASS, 27 checks)
+     - 87fc921
+     - GDS and sign-off (FAIL, 28 pass; electrical: eco_split_8/A 367.2 ps at SS; clocks: port skew 51.6 ps at SS)
+     - +2.7 (sign-off)
+     - 0 (sign-off)
+     - +2.6 (sign-off, FF)
+     - not read
+     - 0 (225 of 1,122 windows)
+     - 8,525.7 (sign-off)
+     - handoff-constraints.rst
+
+   * - thirteenth run: third round with the crossing guides and the clock swaps, from the second round's layout (make signoff)
+     - both
+     - 87fc921 with 555c4f9's changes in its working tree
+     - GDS and sign-off (lane PASS, 27 checks; top PASS, 30 checks; lock compared), hand-off 12 of 12, own checks pass
+     - +3.4 (sign-off)
+     - 0 (sign-off)
+     - +2.9 (sign-off, FF)
+     - not read
+     - 0 (225 of 1,122 windows)
+     - 8,525.7 (sign-off)
+     - handoff-constraints.rst
+
 Records:
 
 - lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of
@@ -455,8 +479,8 @@ Records:
   fourth to ninth runs to GDS and their sign-off, the routed ECO stage and its trials, its second
   round on the ninth run's top, the route fix and the route patch that closed that top, the
   corrected flat timing, why the flow read input paths 9 ps better than sign-off, the tenth run,
-  and the eleventh, one ``make signoff`` with an empty build folder that carries the present
-  sign-off.
+  and the eleventh, one ``make signoff`` with an empty build folder that carried the sign-off before
+  the flow's hold exception was narrowed.
 - flow-resume.rst: source dates given back by content, so that a new checkout with the build folder
   back resumes the flow; the test on a copy of the tenth run's build.
 - drc-draws.rst: further draws of the DRC windows with sign-off's seeds on the eleventh run's
@@ -464,5 +488,6 @@ Records:
   drc-windows-hse.txt and drc-windows-hse_lane.txt, written by flow/scripts/drc_windows.py).
 - handoff-constraints.rst: the hand-off SDCs written as sign-off read the constraints and their
   check, the flow's hold exception narrowed to the crossings between the clocks and its effect on
-  the top's tree stage, the slice check of continuous integration, and the twelfth run.
+  the top's tree stage, the slice check of continuous integration, the twelfth run, and the
+  thirteenth, whose sign-off the README's figures come from.
 - signoff.csv: the figures of the last whole sign-off run of each level, written by the command.

@@ -337,4 +337,53 @@ Two changes follow.
   the mean's late bound in its test, clk_tap_8_out_1 (above lane 7) and clk_tap_2_out_1, which left
   scan_out[14] at -11.7 ps of setup and g_column[1].arrive_item[2] at -2.6 ps of hold at SS.
 
-The top is being built again from the second round's layout with both changes.
+
+
+Thirteenth run: the crossing guides and the clock swaps
+-------------------------------------------------------
+
+``make signoff`` again from the second round's layout as the threshold ECO left it (checksums moved
+back as before), started at 00:19 at 87fc921 with both changes in its working tree, which were
+committed unchanged as 555c4f9 while it ran; it ended with status 0 at 02:25. Every stage before the
+third round was skipped by its checksums.
+
+The third round made the same 19 sizings and 9 splits as before (SS setup +12.2 ps and 0 slew
+violations estimated before the route), then moved 125 guides of the 106 crossings (108 M3 and M5
+columns to M7, 2 of them under an M7 strap of the supply, 17 M2 runs to M4). Its route ended with 0
+violations (18,246, 2,330, 1,436, 28, 5, 5, 0; 49 minutes). net7626 now crosses on M7 at x 579.280
+um. The top's signal wire on M7 went from 2,564 um to 15,332 um, on M3 from 132,202 to 120,057 um.
+
+The threshold ECO after it read SS setup -14.3 ps (21 endpoints), FF hold -2.0 ps (1 endpoint), and
+port registers from 709.4 to 781.8 ps at SS against a mean of 758.2 ps (48.8 ps). In three rounds it
+turned nine clock cells to RVT: the first feed buffer of taps 2, 4, 6, 7 and 8, the second and
+third of tap 8, and two delay buffers under tap 5's south branch and column 4's link clock gate,
+which left port registers 29.1 ps from the mean. It then turned 5 cells to RVT for hold and 9 to LVT
+for setup, and found no input pin over 310 ps (worst 271.5 ps): SS setup +6.0 ps, and at FF hold
++2.9 ps and port register skew 24.9 ps (flow's figures).
+
+The lane's sign-off gave SIGNOFF PASS (27 checks) with the eleventh run's figures, the top's::
+
+   SIGNOFF PASS hse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   slack       setup +3.4 ps at SS (stamp_ready[6] to g_column[6].u_collector/stamp_data[54]),
+               outputs +8.8 ps at SS (scan_out[14]); +124.4 ps at TT, +194.2 ps at FF; shift setup
+               +97.6 ps at SS; hold +13.8 ps at SS, +9.9 ps at TT, +2.9 ps at FF
+   electrical  worst slew 271.5 ps at SS (place7441/A)
+   clocks      port register skew 29.1 ps at SS, 21.4 ps at TT, 24.9 ps at FF; clock pin slew
+               54.1 ps at TT
+   routing     0 violations, 0 opens, 0 shorts of 62,845 signal nets; 510,905 um of wire
+   drc         0 violations (225 of 1,122 windows); lvs passes
+   ir          1.98% VDD, 1.31% VSS
+   size        61,423 cells placed, cell area 8,525.7 um2; power 195.0 mW
+
+The hand-off check found all twelve hand-off SDCs equal to sign-off's reading (the lane's six with
+942 constraints each, the top's with 3,289 in func mode and 3,287 in shift mode) and failed on the
+flow's SDCs as before. Flat timing passed (func slow setup +3.4 ps, hold +13.8 ps; func fast +191.9
+ps, +2.9 ps; shift slow +97.6 ps; shift fast +385.3 ps, +2.9 ps), as did the clock tree (lane skew
+40.6 ps; taps -13.5 to +2.9 ps from the top's mean; port registers within 28.8 ps), Vt mix (top
+0.0% SLVT of 61,423 cells), slices (0 of 1,688 moved), floorplan (channels 7.677 um), four-state
+simulation and scan shift, each failing on its bad input in the same run.
+
+This top's route has been through the guides and the swaps once. The clock feeds carry no spacing
+rule, so what runs beside them still changes their delay with each route of the whole top; the
+threshold ECO's clock swaps answer that after the route, with RVT the last threshold that they can
+turn a feed cell to.

@@ -7,58 +7,49 @@ minimum depth to the pixel back end over eight stamp links. It is built for 1.1 
 0.63 V, 100 C on ASAP7: one top level, `hse`, with 13 SRAMs and the control, and eight copies of one
 hardened partition, `hse_lane`.
 
-![Routed top of the eleventh run (signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
+![Routed top of the thirteenth run (signal and clock wiring, power grid hidden): lanes in one row, stack SRAMs in the north band, record bank at the west end](runs/hse_routed.png)
 
 ## Status
 
-**The present commit's top has not been signed off.** The flow's hold exception between clk and
-axi_clk now covers only the crossings between the two clocks (e268485), and with it the tree stage
-puts ten more hold buffers on the AXI4-Lite address inputs and on one axi_clk scan path, so the
-top's layout differs from the signed one (runs/handoff-constraints.rst). The twelfth run, a `make
-signoff` begun with an empty build folder, built the top through the second round of the routed ECO
-and its threshold ECO; sign-off of that top failed on one pin alone, wire7661/A at 333.9 ps of slew
-at SS against 320 ps (a net that crosses lane 3, its driver already the largest buffer), with setup
-+1.0 ps at SS and hold +2.3 ps at FF. A third round of the routed ECO, which split that net, was
-routed to 0 violations, and its sign-off failed on another lane crossing, net7272 of column 1's
-collector at 341.9 ps, which had read 235.1 ps on the earlier route. The threshold ECO now also
-swaps the drivers of such nets to LVT (on that top sign-off read 321.8 ps, still over, and passed
-its 29 other checks with setup +9.6 ps at SS and hold +4.3 ps at FF). The third round then sized
-the driver of every lane crossing to 200 ps on the present route and split those that sizing could
-not bring there; its route left two crossings at 364.1 and 367.2 ps on M3 in the channel west of
-lane 7, and column 7's port registers 51.6 ps before the mean at SS, where its clock feed lost a
-data net from the next track. The third round now moves the route guides of every lane crossing to
-M7 and M4, and the threshold ECO slows clock feed cells where port registers sit more than 30 ps
-before the mean on the final routes; the top is being built again with both. The lane's flow inputs are unchanged: its sign-off gave
-SIGNOFF PASS (27 checks) with the eleventh run's figures three times (at 61f90cd, 66b5e4d and
-87fc921). The
-hand-off SDCs are written as sign-off read the constraints, one per level, mode and corner; on the
-second round's top all twelve equalled sign-off's reading, and each level's flow SDC failed the
-check, the top's on its two hold exceptions.
+**Both levels are signed off at the present flow.** The thirteenth run, one `make signoff` started
+at 87fc921 with the build folder of the run before and with the changes of 555c4f9 in its working
+tree (the present commit's flow; it began from the second round of the routed ECO as the threshold
+ECO left it, every earlier stage being skipped by its checksums), gave SIGNOFF PASS for hse_lane (27
+checks) and for hse (30 checks), the locked limits compared, and ended with status 0: the hand-off
+check found all twelve hand-off SDCs equal to sign-off's reading of the signed constraints, and
+failed as it should on each level's flow SDC; flat timing and the project's other checks passed,
+each failing on its bad input in the same run (runs/handoff-constraints.rst). That top is the first
+built with the flow's hold exception narrowed to the crossings between clk and axi_clk (e268485),
+after three rounds of the routed ECO: the third round moves the route guides of every lane crossing
+to M7 across the lane row and to M4 along the bands, and the threshold ECO after it slows clock
+feed cells where port registers sit more than 30 ps before the mean on the final routes. The lane's
+layout is the one built by the twelfth run from an empty build folder; its sign-off gave the
+eleventh run's figures, as its flow inputs did not change.
 
-**The figures below are those of the eleventh run**, whose layouts were built with the earlier,
-wider flow exception: one `make signoff` from a clean checkout, with an empty build folder, built
-both levels to GDS and gave SIGNOFF PASS for hse_lane (27 checks) and for hse (30 checks), the
-locked limits compared, and the project's own checks passed (flat timing, clock tree, Vt mix,
-slices, floorplan, four-state and scan shift simulation, each failing on its bad input in the same
-run). It was a clone of e4dd31a brought forward to 9a80261 before its checks, 10:23 to 17:34,
-7 h 11 min (runs/top-closure.rst). The picture is the eleventh run's final top, drawn by
-`make pictures-routed`. Its build folder did not survive a change of machine.
+The figures below are the thirteenth run's for the top and the lane's sign-off in the same run,
+unless a row says otherwise. The whole chain from an empty build folder (synthesis of both levels
+to the top's third round) takes longer than one working session and has not run in one piece at the
+present flow: the twelfth run built the lane and the top up to the second round from an empty
+folder, and the thirteenth carried that top on. The picture is the thirteenth run's final top, drawn
+by `make pictures-routed`.
 
 Open:
 
-- The top of the present commit: not signed off. Its layout is being built again from the second
-  round of the routed ECO (third round with the lane-crossing sizing and guides, threshold ECO with
-  the clock swaps, views, sign-off, hand-off and flat timing). The route patch and the route fix, made for the ninth run's
-  layout, are outside `make signoff`: the patch changed nothing on the tenth to twelfth runs'
-  layouts.
-- Lane crossings: the slew of a net that crosses a lane changed by up to 45% between two routes of
-  the whole top (net7272: 235.1 ps, then 341.9 ps at SS); the flow sets no routing layers for single
-  nets, and the 200 ps aim of the third round rests on these two cases alone.
-- The top's margins are thin in hold (+4.7 ps at FF) and static drop (1.98% of its 2.0% share).
+- The route patch and the route fix, made for the ninth run's layout, are outside `make signoff`:
+  the patch changed nothing on the tenth to twelfth runs' layouts.
+- Lane crossings and the clock feeds: every route of the whole top routes the nets that cross the
+  lane row anew. Before the guides moved to M7, a crossing's slew changed by up to 45% between two
+  routes (net7272: 235.1 ps, then 341.9 ps at SS), and a clock feed's stage by 29 ps when a data
+  net left the track beside it. The guides and the clock swaps have been through one route (the
+  thirteenth run); the feeds carry no spacing rule, so the swaps after each route are what holds
+  the port register skew.
+- The top's margins are thin in setup (+3.4 ps at SS), hold (+2.9 ps at FF) and static drop
+  (1.98% of its 2.0% share).
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
 - The DRC deck, as sign-off runs it, covers 225 of the top's 1,122 windows and 36 of the lane's 84
-  per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (top seeds 2 to 20,
+  per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (the lane's is the
+present one; the top's differs from the present one by the routed ECO rounds) (top seeds 2 to 20,
   lane 2 to 31; `make drc-draws`) found 0 violations. With sign-off's own draw they cover 677 of the
   top's windows, which hold 99.3% of the top's own wire segments, and 81 of the lane's 84, which
   hold 99.8% of the lane's. The other 445 top windows, most of them over the lanes, have not been
@@ -74,10 +65,10 @@ route patch), which the present flow no longer builds.
 
 ## Targets and results
 
-Figures are from the eleventh run's sign-off (build/signoff/hse_lane and build/signoff/hse of that
-run, at 9a80261) and its own checks, unless the row says otherwise; the sign-offs of the tenth run's
-layouts at a5c9929 (hse_lane_r11, hse_r11) gave the same figures. The further DRC draws ran at
-a0ece30 on the eleventh run's layouts (runs/drc-draws.rst).
+Figures are from the thirteenth run's `make signoff` (build/signoff/hse_lane and build/signoff/hse,
+its own checks and its flat timing; flow at 555c4f9, figures first written down at the commit that
+carries this table), unless the row says otherwise. The lane's figures equal the eleventh run's. The
+further DRC draws ran at a0ece30 on the eleventh run's layouts (runs/drc-draws.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -95,20 +86,20 @@ a0ece30 on the eleventh run's layouts (runs/drc-draws.rst).
 | lane utilization | 58% placed | 58% placed, 64.2% routed | `make check-floorplan-final` |
 | lane clock skew | 45 ps or less | 40.6 ps | `make check-clock-tree` |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| top setup, every mode and corner | 0 or more | func SS +10.6 ps (u_intake/dispatch_seq[6] to g_column[7].enter_item[30]), outputs +14.1 ps (scan_out[10]); func TT +146.1 ps, FF +212.0 ps; shift SS +96.8 ps | top sign-off (slack) |
-| top hold | 0 or more | +14.3 ps at SS, +10.8 ps at TT, +4.7 ps at FF | top sign-off (slack) |
-| top slew | 320 ps | worst 294.3 ps at SS (wire7661/A, the far end of a net over lane 3) | top sign-off (electrical) |
-| top port register skew | 45.45 ps | 25.7 ps at SS, 18.6 ps at TT, 23.7 ps at FF | top sign-off (clocks) |
-| top clock pin slew at TT | 60 ps | 57.5 ps (u_status/stamp_seen[7]) | top sign-off (clocks) |
-| lane taps against the top's mean arrival | within 30 ps | -1.3 to -22.5 ps | `make check-clock-tree` |
-| top port registers against their mean (plan) | within 30 ps | worst 25.4 ps, 0 of 1,026 over | `make check-clock-tree` |
+| top setup, every mode and corner | 0 or more | func SS +3.4 ps (stamp_ready[6] to g_column[6].u_collector/stamp_data[54]), outputs +8.8 ps (scan_out[14]); func TT +124.4 ps, FF +194.2 ps; shift SS +97.6 ps | top sign-off (slack) |
+| top hold | 0 or more | +13.8 ps at SS, +9.9 ps at TT, +2.9 ps at FF | top sign-off (slack) |
+| top slew | 320 ps | worst 271.5 ps at SS (place7441/A) | top sign-off (electrical) |
+| top port register skew | 45.45 ps | 29.1 ps at SS, 21.4 ps at TT, 24.9 ps at FF | top sign-off (clocks) |
+| top clock pin slew at TT | 60 ps | 54.1 ps (u_status/stamp_seen[7]) | top sign-off (clocks) |
+| lane taps against the top's mean arrival | within 30 ps | -13.5 to +2.9 ps | `make check-clock-tree` |
+| top port registers against their mean (plan) | within 30 ps | worst 28.8 ps, 0 of 1,026 over | `make check-clock-tree` |
 | top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir) |
-| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows); 19 further draws, 0 violations, 677 windows in all, holding 99.3% of the top's own wire segments; LVS passes | top sign-off (drc, lvs); `make drc-draws`, runs/drc-draws.rst |
-| top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,821 signal nets | top sign-off (routing) |
+| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows); LVS passes. On the eleventh run's top, 19 further draws, 0 violations, 677 windows in all, holding 99.3% of that top's own wire segments | top sign-off (drc, lvs); `make drc-draws`, runs/drc-draws.rst |
+| top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,845 signal nets | top sign-off (routing) |
 | top cells | 16,000 (estimate); 32,000 in the locked limits | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside; the check's bound is 48,000) | top sign-off (size) |
 | channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final` |
-| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,399 cells | `make check-vt-mix` |
-| flat timing, both levels | 0 or more | func slow: setup +10.2 ps, hold +14.3 ps; func fast: setup +209.7 ps, hold +4.7 ps; shift slow: setup +96.8 ps; shift fast: setup +384.5 ps, hold +4.7 ps | `make flat-timing` |
+| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,423 cells | `make check-vt-mix` |
+| flat timing, both levels | 0 or more | func slow: setup +3.4 ps, hold +13.8 ps; func fast: setup +191.9 ps, hold +2.9 ps; shift slow: setup +97.6 ps; shift fast: setup +385.3 ps, hold +2.9 ps | `make flat-timing` |
 | scan shift | every chain flushes | lane 2 chains of 1,882 flops, top 16 chains of 2,253 to 2,709 flops, final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top` |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
