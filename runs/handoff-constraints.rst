@@ -387,3 +387,7 @@ This top's route has been through the guides and the swaps once. The clock feeds
 rule, so what runs beside them still changes their delay with each route of the whole top; the
 threshold ECO's clock swaps answer that after the route, with RVT the last threshold that they can
 turn a feed cell to.
+
+The top's figures in runs/signoff.csv were written by a further sign-off of the same layout after the
+run (``signoff run signoff/hse.toml --record --out build/signoff/hse_record -j 11``), which gave
+SIGNOFF PASS with 29 checks (record not applicable in a recording run) and the same figures.
