@@ -48,9 +48,10 @@ Open:
 - Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
   2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
 - The DRC deck, as sign-off runs it, covers 225 of the top's 1,122 windows and 36 of the lane's 84
-  per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (the lane's is the
-present one; the top's differs from the present one by the routed ECO rounds) (top seeds 2 to 20,
-  lane 2 to 31; `make drc-draws`) found 0 violations. With sign-off's own draw they cover 677 of the
+  per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (top seeds 2 to 20,
+  lane 2 to 31; `make drc-draws`) found 0 violations; the present lane comes from the same flow
+  inputs with the same sign-off figures (the two layouts were not compared), and the present top
+  differs from that one by its tree stage and routed ECO rounds. With sign-off's own draw they cover 677 of the
   top's windows, which hold 99.3% of the top's own wire segments, and 81 of the lane's 84, which
   hold 99.8% of the lane's. The other 445 top windows, most of them over the lanes, have not been
   through the deck (runs/drc-draws.rst).
