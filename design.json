@@ -67,6 +67,7 @@
       "+test=same_tile",
       "+test=backpressure",
       "+test=window",
+      "+test=window_pause",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",

@@ -42,7 +42,8 @@ states the result.
      - high
      - R counts each accepted item until its record has been read from the bank, wherever the item
        waits.
-     - window
+     - window, window_pause, and the setup driver's check that no record is taken while W is 256 ahead
+       of the record of the last kept item
    * - R4
      - axi_clk was made by an internal divider that a reset sets back to one phase. After about half
        of all resets it rises one core period away from the fabric clock. An input launched with 900

@@ -416,6 +416,25 @@ def window_case():
     return case
 
 
+def window_pause_case():
+    """Two full tiles in each lane, then records of one item each on tiles of every lane. The bench
+    holds the items back after the full tiles until the window is full, and lets them go while the
+    lanes still work on the full tiles, so the first items wait in their columns with the window
+    full (testbench, test window_pause)."""
+    case = Case(10)
+    case.new_phase()
+    record = case.add_triangle(covering_triangle(case))
+    for tile_y in range(2):
+        for tile_x in range(8):
+            case.add_item(record, tile_x, tile_y)
+    for count in range(320):
+        tile_x = case.random.randrange(TILES)
+        tile_y = case.random.randrange(TILES)
+        triangle = case.triangle(tile_x * TILE_SIZE, tile_y * TILE_SIZE, TILE_SIZE, TILE_SIZE, "normal")
+        case.add_item(case.add_triangle(triangle), tile_x, tile_y)
+    return case
+
+
 def reset_core_case():
     case = Case(6)
     case.new_phase()
@@ -464,6 +483,7 @@ CASES = {
     "same_tile": same_tile_case,
     "backpressure": backpressure_case,
     "window": window_case,
+    "window_pause": window_pause_case,
     "reset_core": reset_core_case,
     "reset_axi": reset_axi_case,
     "reset_both": reset_both_case,

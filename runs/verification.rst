@@ -5,8 +5,8 @@ Benches, coverage, mutants
 ``signoff run signoff/hse.toml --only lock,design,bench,coverage,mutants`` and the same for
 ``signoff/hse_lane.toml``, as ``make ci-function`` runs them.
 
-The top-level bench has eleven runs (workload, random with two seeds, same_tile, backpressure, window,
-reset_core, reset_axi, reset_both, axi in both axi_phase phases), 2.4 to 2.7 s of simulation in all.
+The top-level bench has twelve runs (workload, random with two seeds, same_tile, backpressure, window,
+window_pause, reset_core, reset_axi, reset_both, axi in both axi_phase phases).
 The lane is tested where it stands through these runs and by its own bench (traffic, hold, reset,
 depth), which drives the lane's inputs as loosely as the lane contract allows. Both reach 100% of lines
 and branches.
@@ -97,3 +97,47 @@ workload and random_1 runs. The benches of both levels, coverage and the mutants
 workload run gives 34.55 clocks per tile.
 
 Not run yet: gate simulation and the scan shift of the top's final netlists, which do not exist yet.
+
+
+Record window at the ports, and the AXI4-Lite reset at power-up
+==============================================================
+
+Two one-line faults of the intake's record window passed every run of the bench, coverage and the
+mutants as ``make ci-function`` runs them:
+
+- hse_intake.sv:311, the reset condition of intake_delayed_valid inverted, so that out of reset the
+  items in the intake never count towards R;
+- hse_intake.sv:323, the candidate of the last kept item's record always invalid.
+
+Neither run could show them: in every run either a column held an item older than those in the
+intake, or the window was not full while R was wrong. Two additions to the bench now show both at
+the ports of hse:
+
+- The setup driver checks the block's side of the record window on every record transfer: R is never
+  newer than the record of the last kept item (interface, Record window), so a record taken while W is
+  256 ahead of that record is an error. This check runs in every test.
+- A twelfth run, window_pause, with a case of its own: two full tiles in each lane, then 320 records
+  that each one item names, on tiles of every lane. The bench holds the items back after the full
+  tiles until 256 records are in and the record link has stalled for 20 clocks, and lets them go
+  while the lanes still work on the full tiles (1,676 of the 4,096 stamps of those tiles out at that
+  point). The first items arrive with every column empty and the window full.
+
+Each fault was put into a copy of the RTL with every RTL assertion switched off, as the bench sees
+the RTL in sign-off's mutant runs, and the copy built with the bench command of sign-off's bench check
+(Verilator 5.046): window_pause fails on both, with 41 errors for the first (the first at record 280,
+taken with the window full behind record 24) and 42 for the second (from record 256, behind record 0),
+both from the new check; every other run still passes on both. With the assertions on, the
+intake's own assertion stops the first fault's run just after the items are let go. The unchanged
+RTL passes all twelve runs, also from Verilator's random and all-ones starts (seeds 1, 2, 3 and 7).
+
+The AXI4-Lite reset check of the bench failed in the gate simulation of a final netlist of the top
+(test=axi, phase=1, from a random start): awready, bvalid and arready still high at the fourth fabric
+edge of the reset that starts the run. The enable flop of the axi_clk gate has no reset, so at the
+first core edge axi_clk rises only if that flop happened to start at 1, and in phase 1 the bench
+counted that edge as the reset's first. With the flop at 0 the port had seen two edges of the reset,
+and its outputs need three (interface, Resets: low after a3). The same failure came from the RTL bench
+with Verilator's random start in 5 of 60 seeds (6, 22, 42, 45 and 54). The bench now counts the
+fabric edges of a reset's age from the second core edge on, once the flop has sampled axi_phase;
+resets later in a run are judged as before. The axi run in phase 1 then passed from random starts
+with seeds 1 to 200, and in phase 0 with seeds 1 to 100.
+

@@ -168,9 +168,12 @@ module hse_tb;
     end
   end
 
-  // AXI4-Lite ports closed during the AXI4-Lite reset; nothing is judged before that reset has acted
+  // AXI4-Lite ports closed during the AXI4-Lite reset; nothing is judged before that reset has acted.
+  // The enable flop of the axi_clk gate has no reset, so axi_clk follows the fabric clock only from the
+  // second core edge on, once that flop has sampled axi_phase (Kimono-HSE specification, section
+  // Clocks): fabric edges of this reset's age count from there
   always @(posedge clk) begin
-    if (axi_phase) begin
+    if (axi_phase && cycle >= 1) begin
       axi_reset_age <= axi_rst_n ? 0 : axi_reset_age + 1;
       if (!axi_rst_n && axi_reset_age + 1 >= 4) begin
         axi_judging <= 1'b1;
@@ -585,6 +588,32 @@ module hse_tb;
     check_idle();
   endtask
 
+  // The items are held back after the two full tiles of each lane until the window has filled behind
+  // the last of them, and let go while the lanes still work on those tiles. The first items then
+  // arrive with every column empty and wait there, with the window full, for a lane slot: a record
+  // taken beyond the window overwrites the row of one of them, and the stamps show it
+  task automatic window_pause_test();
+    int waited;
+    ready_mode = READY_ALWAYS;
+    item_limit = 16;
+    waited = 0;
+    while (!(records_accepted >= 256 && record_stall >= 20) && waited < PHASE_LIMIT) begin
+      clocks(1);
+      waited++;
+    end
+    $display("window_pause: items let go at cycle %0d, %0d records, %0d items, %0d stamps accepted",
+             cycle, records_accepted, items_accepted, stamps_accepted);
+    if (records_accepted != 256 || items_accepted != 16) begin
+      fail("the window did not fill behind the full tiles while the items were held back");
+    end
+    if (stamps_accepted >= 16 * 256) begin
+      fail("the full tiles were done before the items were let go");
+    end
+    item_limit = 1 << 30;
+    wait_phase(0);
+    check_idle();
+  endtask
+
   task automatic reset_core_test();
     bit release_now;
     ready_mode = READY_RANDOM;
@@ -821,6 +850,8 @@ module hse_tb;
       check_idle();
     end else if (test == "window") begin
       window_test();
+    end else if (test == "window_pause") begin
+      window_pause_test();
     end else if (test == "reset_core") begin
       reset_core_test();
     end else if (test == "reset_axi") begin

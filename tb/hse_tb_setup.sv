@@ -115,6 +115,13 @@ module hse_tb_setup (
                record_of(item_next));
       errors++;
     end
+    // the block's side of the record window: R is never newer than the record of the last kept item,
+    // so no record may be taken while W is 256 ahead of that record
+    if (rec_valid && rec_ready && run && record_next - last_named >= 256) begin
+      $display("error: record %0d accepted with the window full behind record %0d of the last kept item",
+               record_next, last_named);
+      errors++;
+    end
     if (work_valid && work_ready && !dropped(item_next)) begin
       if (record_of(item_next) < last_named) begin
         $display("error: item %0d names record %0d after record %0d", item_next, record_of(item_next),
