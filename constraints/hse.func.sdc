@@ -89,8 +89,9 @@ set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The scan lockup latches (scan_lockup_*, put in by the scan stitch where a chain crosses between
-# clock branches) hold only scan data: each is fed by the hop from the last flop of one chain segment
-# and drives only the SI pin of the first flop of the next. In this mode scan_en is 0, every scan
+# clock branches) hold only scan data: each is fed by the hop from the scan input's buffer or from the
+# last flop of one chain segment, and drives only the SI pin of the first flop of the next segment or
+# a lane's scan input. In this mode scan_en is 0, every scan
 # flop's mux takes D, and no register's next state depends on a lockup latch: sign-off's equivalence
 # check proves each register's next state in the final netlist equal to that of the synthesised
 # netlist, which has no scan, with scan_en = 0. The library's SDFH views also time SI against CLK by

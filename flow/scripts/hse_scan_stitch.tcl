@@ -162,24 +162,48 @@ proc lockup {name source x y clock_net} {
 set list_file [open $::env(REPORTS_DIR)/scan_chains.lst w]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %8s %11s %8s %12s" chain flops inversions parity length_um]
-set west_share [expr {int(ceil([llength $west] / 16.0))}]
+if {[llength $west] < 16} {
+  error "[llength $west] scan flops at the west end, fewer than one for each chain's end"
+}
 set latches 0
+
+# the chain's source net reaches the next flop's SI (or the lane's scan input, through a latch)
+proc hop_to {inst x y latch_name} {
+  upvar source source previous previous length length latches latches
+  if {$latch_name ne ""} {
+    set source [lockup $latch_name $source $x $y [[$inst findITerm CLK] getNet]]
+    incr latches
+  }
+  if {[llength $previous]} {
+    set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+  }
+  set previous [list $x $y]
+}
+
+# Each chain runs from its scan input to the lane (through the fabric flops first on chain 0), then
+# through the column half and a share of the west end, whose last flop drives the scan output next
+# to its port. Every long hop, from the port to the lane and from the column to the west end, ends at
+# a lock-up latch. With the lane last, its scan output ran the length of the die to the port on the
+# west edge, and those port paths of the eastern lanes were the top's worst output paths in func mode
+# (runs/top-closure.rst); they are now a flop's output a few microns from its port.
 for {set chain 0} {$chain < 16} {incr chain} {
   set column [expr {$chain / 2}]
   set lane_chain [expr {$chain % 2}]
   set lane [lindex $lanes $column]
 
-  # segments: fabric flops (chain 0 only), a share of the west end, the column half
-  set segments {}
+  # segments before the lane: the fabric flops (chain 0 only); after it: the column half, then a
+  # share of the west end
+  set before {}
   if {$chain == 0 && [llength $fabric]} {
-    lappend segments $fabric
+    lappend before $fabric
   }
-  set share [lrange $west [expr {$chain * $west_share}] [expr {($chain + 1) * $west_share - 1}]]
-  if {[llength $share]} {
-    lappend segments $share
-  }
+  set after {}
   if {[dict exists $halves $chain]} {
-    lappend segments [snake [dict get $halves $chain] $strip]
+    lappend after [snake [dict get $halves $chain] $strip]
+  }
+  set share [lrange $west [expr {$chain * [llength $west] / 16}] [expr {($chain + 1) * [llength $west] / 16 - 1}]]
+  if {[llength $share]} {
+    lappend after $share
   }
 
   # the port no longer reaches the lane, and buffers between them go
@@ -203,7 +227,34 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net $upstream
   }
 
-  # one buffer next to the port, so that no port meets a flop's scan input directly
+  # the lane no longer drives its port, and buffers between them go
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$out_port getNet]
+  set lane_output [$lane findITerm "scan_out\[$lane_chain\]"]
+  set net [$lane_output getNet]
+  $lane_output disconnect
+  while {$net ne $out_net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0
+        || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "[$lane getName] scan_out\[$lane_chain\] does not reach scan_out\[$chain\] through buffers alone"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set downstream [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $downstream
+  }
+  if {[llength [$out_net getITerms]] != 0} {
+    error "scan_out\[$chain\] is still driven after its lane was taken off it"
+  }
+
+  # one buffer next to each port, so that no port meets a flop's scan input or output directly
   set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
   set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
   $port_buffer setLocation [expr {[$port_box xMax] + round(2 * $dbu)}] [$port_box yMin]
@@ -215,35 +266,74 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set flop_count 0
   set length 0
   set previous {}
-  set segment_index 0
-  foreach segment $segments {
+  set latch_index 0
+  set need_latch 0
+  foreach segment $before {
     set first 1
     foreach flop $segment {
       lassign $flop x y inst
-      if {$first && $segment_index > 0} {
-        set latch "scan_lockup_${chain}_[expr {$segment_index - 1}]"
-        set source [lockup $latch $source $x $y [[$inst findITerm CLK] getNet]]
-        puts $list_file "$chain latch $latch"
+      set latch_name ""
+      if {$first && $need_latch} {
+        set latch_name "scan_lockup_${chain}_$latch_index"
+        incr latch_index
+        puts $list_file "$chain latch $latch_name"
       }
       set first 0
+      hop_to $inst $x $y $latch_name
       [$inst findITerm SI] connect $source
       set source [output_net $inst QN]
-      if {[llength $previous]} {
-        set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
-      }
-      set previous [list $x $y]
       puts $list_file "$chain $flop_count [$inst getName]"
       incr flop_count
     }
-    incr segment_index
-    incr latches
+    set need_latch 1
   }
+
+  # the lane, behind a latch on its own clock next to its scan input
   lassign [$lane_input getAvgXY] found lane_x lane_y
-  set latch "scan_lockup_${chain}_[expr {$segment_index - 1}]"
+  set latch "scan_lockup_${chain}_$latch_index"
+  incr latch_index
   set source [lockup $latch $source $lane_x $lane_y [[$lane findITerm clk] getNet]]
+  incr latches
+  if {[llength $previous]} {
+    set length [expr {$length + abs($lane_x - [lindex $previous 0]) + abs($lane_y - [lindex $previous 1])}]
+  }
   puts $list_file "$chain latch $latch"
   $lane_input connect $source
   puts $list_file "$chain lane [$lane getName] chain $lane_chain"
+  lassign [$lane_output getAvgXY] found lane_x lane_y
+  set previous [list $lane_x $lane_y]
+  set source [odb::dbNet_create $block "scan_lane_out_$chain"]
+  $lane_output connect $source
+
+  foreach segment $after {
+    set first 1
+    foreach flop $segment {
+      lassign $flop x y inst
+      set latch_name ""
+      if {$first} {
+        set latch_name "scan_lockup_${chain}_$latch_index"
+        incr latch_index
+        puts $list_file "$chain latch $latch_name"
+      }
+      set first 0
+      hop_to $inst $x $y $latch_name
+      [$inst findITerm SI] connect $source
+      set source [output_net $inst QN]
+      puts $list_file "$chain $flop_count [$inst getName]"
+      incr flop_count
+    }
+  }
+
+  set out_box [[lindex [$out_port getBPins] 0] getBBox]
+  set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  $out_buffer setLocation [expr {[$out_box xMax] + round(2 * $dbu)}] [$out_box yMin]
+  $out_buffer setPlacementStatus PLACED
+  [$out_buffer findITerm A] connect $source
+  [$out_buffer findITerm Y] connect $out_net
+  if {[llength $previous]} {
+    set length [expr {$length + abs([$out_box xMax] - [lindex $previous 0]) + abs([$out_box yMin] - [lindex $previous 1])}]
+  }
+  puts $list_file "$chain out scan_out_buffer_$chain"
 
   lassign [dict get $lane_chains $lane_chain] lane_flops lane_inversions
   set flops [expr {$flop_count + $lane_flops}]
