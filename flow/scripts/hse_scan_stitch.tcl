@@ -241,7 +241,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       }
     }
     if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0
-        || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       error "[$lane getName] scan_out\[$lane_chain\] does not reach scan_out\[$chain\] through buffers alone"
     }
     set buffer [[lindex $loads 0] getInst]
