@@ -11,86 +11,60 @@ hardened partition, `hse_lane`.
 
 ## Status
 
-**The lane is signed off at the present flow; the top is not.** The lane, built from an empty
-build folder by the fifteenth run (below), gave SIGNOFF PASS (27 checks, the locked limits compared,
-record 15 of 15 within its band) in `signoff run signoff/hse_lane.toml --out
-build/signoff/hse_lane_early -j 4`, run beside the top's flow; its figures equal the thirteenth
-run's (setup +17.5 ps at SS, hold +12.2 ps at FF).
+**The lane is signed off; the top is not.**
 
-A `make signoff` from a clean checkout of 4a35962 failed
-the top's sign-off on two items: setup at SS in func mode, -28.3 ps from g_column[7].u_lane/scan_out[0]
-to the port scan_out[14] (the record check compares it with the +3.4 ps recorded at the thirteenth
-run), and gate simulation of the final netlist in the axi run with axi_phase phase 1. The figures in
-the table below come from the thirteenth run, whose top was carried on by the routed ECO from a
-layout of an earlier run; a clean checkout of that commit does not reproduce them. Since then:
+The lane, built from an empty build folder by `make signoff` at the present flow, gives SIGNOFF PASS
+(27 checks, the locked limits compared, record 15 of 15): setup +17.5 ps at SS, hold +12.2 ps at FF
+(fifteenth run, runs/top-closure.rst).
 
-- The bench counts the fabric edges of an AXI4-Lite reset that starts in the first clock from the
-  second core edge, as the axi_clk gate's enable flop has no reset (doc/interface.rst, AXI4-Lite,
-  Clock). The axi run in phase 1 passes the RTL bench from random starts with seeds 1 to 200
-  (runs/verification.rst).
-- The bench checks the record window at the ports on every record transfer and has a twelfth run,
-  window_pause, which fails on two one-line faults of the intake's record window
-  (runs/verification.rst).
-- Each top scan chain now starts and ends on flops of the west end, next to its scan ports, and
-  passes its lane and column half in between; its scan_out port is a flop's output a few microns
-  away instead of the lane's on the far side of the die (doc/specification.rst, Modes and scan).
+The top's last sign-off from a clean checkout, `make signoff` at 4a35962, failed on the three items
+that stand in `signoff/pending`: setup at SS in func mode, -28.3 ps from
+g_column[7].u_lane/scan_out[0] to the port scan_out[14]; the record check, which compares that figure
+with runs/signoff.csv; and gate simulation of the final netlist in the axi run with axi_phase 1. Since
+that commit, every top scan chain begins and ends on west end flops beside its scan ports, the bench
+counts the AXI4-Lite reset from the second core edge, and the stage after global routing puts a buffer
+at least every 100 um of wire and repairs setup again on its incremental routes.
 
-The fourteenth run, `make signoff` from an empty build folder, built the lane and the top, with
-chains that began at the lane, to global route, and stopped during the top's detailed route. In that
-order each scan_in port reached a lock-up latch on a lane's clk pin, about 189 ps before the top's
-mean clock arrival, where sign-off allows 45.45 ps to a register on a port path; the chains now begin
-at the west end.
-
-The fifteenth run, `make signoff` from an empty build folder, is in progress: the lane passed
-sign-off as above; the top's stage after global routing now bounds wire length at 100 um in its
-slew repair, after the incremental route had laid a repaired 370 um net on M2 and M3 (-74.8 ps at
-SS), and leaves setup at -7.1 ps on one endpoint and hold at FF at +1.1 ps (estimates on the global
-routing parasitics). The top's detailed route, its threshold and routed ECO rounds and its sign-off
-are still to come (runs/top-closure.rst). The whole chain takes longer than one working session and
-resumes from the stages that the build folder holds.
+No top layout of the present flow has been finished. The sixteenth run (`make signoff` from an empty
+build folder) is building it; runs/top-closure.rst gives the stage that it had reached when this was
+written. The top's rows in the table below are marked as the thirteenth run's. That top passed
+sign-off with the flow at 555c4f9, but its routed ECO carried it on from an earlier run's layout, and
+a clean checkout does not reproduce it.
 
 Open:
 
-- The route patch and the route fix, made for the ninth run's layout, are outside `make signoff`:
-  the patch changed nothing on the tenth to twelfth runs' layouts.
-- Lane crossings and the clock feeds: every route of the whole top routes the nets that cross the
-  lane row anew. Before the guides moved to M7, a crossing's slew changed by up to 45% between two
-  routes (net7272: 235.1 ps, then 341.9 ps at SS), and a clock feed's stage by 29 ps when a data
-  net left the track beside it. The guides and the clock swaps have been through one route (the
-  thirteenth run); the feeds carry no spacing rule, so the swaps after each route are what holds
-  the port register skew.
-- The top's sign-off fails at 4a35962 from a clean checkout (above). Its margins on the thirteenth
-  run were thin in setup (+3.4 ps at SS), hold (+2.9 ps at FF) and static drop (1.98% of its 2.0%
-  share).
-- The present scan chain order has been built to global route only (fifteenth run); its effect on
-  the routed top's timing and on the scan shift of the final netlist has not been seen. The wire
-  bound of the stage after global routing (955 more buffers) has not yet been through a detailed
-  route, the routed ECO or sign-off.
-- Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS =
-  2; top 40,924 against 16,000). The top is within the size check's bound of 48,000.
-- The DRC deck, as sign-off runs it, covers 225 of the top's 1,122 windows and 36 of the lane's 84
-  per run. Further draws with sign-off's `--seed` on the eleventh run's layouts (top seeds 2 to 20,
-  lane 2 to 31; `make drc-draws`) found 0 violations; the present lane comes from the same flow
-  inputs with the same sign-off figures (the two layouts were not compared), and the present top
-  differs from that one by its tree stage and routed ECO rounds. With sign-off's own draw they cover 677 of the
-  top's windows, which hold 99.3% of the top's own wire segments, and 81 of the lane's 84, which
-  hold 99.8% of the lane's. The other 445 top windows, most of them over the lanes, have not been
-  through the deck (runs/drc-draws.rst).
+- The top's sign-off (above). On the last global route of the present flow (fifteenth run, estimates
+  on the global routing parasitics), setup at SS was -7.1 ps on one endpoint, hold at FF +1.1 ps, and
+  the port registers of clk were from -48.2 ps to +23.8 ps about their mean at SS, where sign-off
+  allows 45.45 ps on the final layout. The threshold and routed ECOs that follow the detailed route
+  repair these.
+- The route patch and the route fix are outside `make signoff` and CI. Both were written for the ninth
+  run's layout, and the patch changed nothing on the tenth to twelfth runs' layouts (Use, below).
+- Lane crossings and clock feeds: every route of the whole top lays the nets that cross the lane row
+  anew, and a crossing's slew has changed by up to 45% between two routes. The guides on M7 and the
+  clock swaps have been through one route, and the clock feeds carry no spacing rule, so the swaps
+  after each route hold the port register skew.
+- Cell counts are above the plan's estimates (lane 32,500 at synthesis against 25,000 with SLOTS = 2;
+  top 40,924 against 16,000). The top is within the size check's bound of 48,000.
+- The DRC deck, as sign-off runs it, covers 225 of the top's 1,122 windows and 36 of the lane's 84 per
+  run. Further draws with sign-off's `--seed` on the eleventh run's layouts (`make drc-draws`) found
+  0 violations and, with sign-off's own draw, cover 677 of the top's windows (99.3% of its own wire
+  segments) and 81 of the lane's. The other 445 top windows, most of them over the lanes, have not
+  been through the deck (runs/drc-draws.rst).
 - Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
 
-Nothing is open in `signoff/pending`. The drop split between the levels (0.5% in the lane, 2.0% at
-the top) is judged by sign-off's ir check at each level against that level's locked limit.
-Setup through and into the scan lockup latches is declared false in func mode
-(constraints/hse.func.sdc, with its proof). runs/top-closure.rst keeps the history of the top,
-including an earlier signed layout (the ninth run's top carried through two routed ECO rounds and a
-route patch), which the present flow no longer builds.
+The drop split between the levels (0.5% in the lane, 2.0% at the top) is judged by sign-off's ir check
+at each level against that level's locked limit. Setup through and into the scan lockup latches is
+declared false in func mode (constraints/hse.func.sdc, with its proof). runs/top-closure.rst keeps
+the history of the top.
 
 ## Targets and results
 
 Figures are from the thirteenth run's `make signoff` (build/signoff/hse_lane and build/signoff/hse,
 its own checks and its flat timing; flow at 555c4f9, figures first written down at 8bf155c), unless
-the row says otherwise. A clean checkout of 4a35962 gave -28.3 ps for the top's output setup at SS
-(Status); the top's rows stand until a run of the present flow replaces them. The lane's figures equal the eleventh run's. The
+the row says otherwise. The lane's sign-off figures equal those of the fifteenth run's lane, built
+from an empty build folder. Rows marked (thirteenth run) in the last column describe that run's top,
+a layout carried on from an earlier run, which the present flow has not yet replaced (Status). The
 further DRC draws ran at a0ece30 on the eleventh run's layouts (runs/drc-draws.rst).
 
 | target | specification | measured | run |
@@ -109,21 +83,21 @@ further DRC draws ran at a0ece30 on the eleventh run's layouts (runs/drc-draws.r
 | lane utilization | 58% placed | 58% placed, 64.2% routed | `make check-floorplan-final` |
 | lane clock skew | 45 ps or less | 40.6 ps | `make check-clock-tree` |
 | sliced registers moved after the tree | none | 0 of 1,688 | `make check-slices` |
-| top setup, every mode and corner | 0 or more | func SS +3.4 ps (stamp_ready[6] to g_column[6].u_collector/stamp_data[54]), outputs +8.8 ps (scan_out[14]; -28.3 ps from a clean checkout of 4a35962); func TT +124.4 ps, FF +194.2 ps; shift SS +97.6 ps | top sign-off (slack) |
-| top hold | 0 or more | +13.8 ps at SS, +9.9 ps at TT, +2.9 ps at FF | top sign-off (slack) |
-| top slew | 320 ps | worst 271.5 ps at SS (place7441/A) | top sign-off (electrical) |
-| top port register skew | 45.45 ps | 29.1 ps at SS, 21.4 ps at TT, 24.9 ps at FF | top sign-off (clocks) |
-| top clock pin slew at TT | 60 ps | 54.1 ps (u_status/stamp_seen[7]) | top sign-off (clocks) |
-| lane taps against the top's mean arrival | within 30 ps | -13.5 to +2.9 ps | `make check-clock-tree` |
-| top port registers against their mean (plan) | within 30 ps | worst 28.8 ps, 0 of 1,026 over | `make check-clock-tree` |
-| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir) |
-| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows); LVS passes. On the eleventh run's top, 19 further draws, 0 violations, 677 windows in all, holding 99.3% of that top's own wire segments | top sign-off (drc, lvs); `make drc-draws`, runs/drc-draws.rst |
-| top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,845 signal nets | top sign-off (routing) |
-| top cells | 16,000 (estimate); 32,000 in the locked limits | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside; the check's bound is 48,000) | top sign-off (size) |
-| channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final` |
-| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,423 cells | `make check-vt-mix` |
-| flat timing, both levels | 0 or more | func slow: setup +3.4 ps, hold +13.8 ps; func fast: setup +191.9 ps, hold +2.9 ps; shift slow: setup +97.6 ps; shift fast: setup +385.3 ps, hold +2.9 ps | `make flat-timing` |
-| scan shift | every chain flushes | lane 2 chains of 1,882 flops, top 16 chains of 2,253 to 2,709 flops, final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top` |
+| top setup, every mode and corner | 0 or more | func SS +3.4 ps (stamp_ready[6] to g_column[6].u_collector/stamp_data[54]), outputs +8.8 ps (scan_out[14]; -28.3 ps from a clean checkout of 4a35962); func TT +124.4 ps, FF +194.2 ps; shift SS +97.6 ps | top sign-off (slack) (thirteenth run) |
+| top hold | 0 or more | +13.8 ps at SS, +9.9 ps at TT, +2.9 ps at FF | top sign-off (slack) (thirteenth run) |
+| top slew | 320 ps | worst 271.5 ps at SS (place7441/A) | top sign-off (electrical) (thirteenth run) |
+| top port register skew | 45.45 ps | 29.1 ps at SS, 21.4 ps at TT, 24.9 ps at FF | top sign-off (clocks) (thirteenth run) |
+| top clock pin slew at TT | 60 ps | 54.1 ps (u_status/stamp_seen[7]) | top sign-off (clocks) (thirteenth run) |
+| lane taps against the top's mean arrival | within 30 ps | -13.5 to +2.9 ps | `make check-clock-tree` (thirteenth run) |
+| top port registers against their mean (plan) | within 30 ps | worst 28.8 ps, 0 of 1,026 over | `make check-clock-tree` (thirteenth run) |
+| top static drop | 2.0% per rail | 1.98% VDD, 1.31% VSS | top sign-off (ir) (thirteenth run) |
+| top DRC, LVS | clean | DRC 0 violations (225 of 1,122 windows); LVS passes. On the eleventh run's top, 19 further draws, 0 violations, 677 windows in all, holding 99.3% of that top's own wire segments | top sign-off (drc, lvs); `make drc-draws`, runs/drc-draws.rst (thirteenth run) |
+| top routing | no violations | 0 violations, 0 opens, 0 shorts of 62,845 signal nets | top sign-off (routing) (thirteenth run) |
+| top cells | 16,000 (estimate); 32,000 in the locked limits | 40,924 at synthesis, 39,204 after the flow (buffers and ties aside; the check's bound is 48,000) | top sign-off (size) (thirteenth run) |
+| channels between lanes | 12 um or less | 7.677 um | `make check-floorplan-final` (thirteenth run) |
+| SLVT share | 32% or less | lane 18.2% of 37,150 cells, top 0.0% of 61,423 cells | `make check-vt-mix` (thirteenth run) |
+| flat timing, both levels | 0 or more | func slow: setup +3.4 ps, hold +13.8 ps; func fast: setup +191.9 ps, hold +2.9 ps; shift slow: setup +97.6 ps; shift fast: setup +385.3 ps, hold +2.9 ps | `make flat-timing` (thirteenth run) |
+| scan shift | every chain flushes | lane 2 chains of 1,882 flops, top 16 chains of 2,253 to 2,709 flops, final netlists, 0 mismatches from three start states | `make scan-shift-lane`, `make scan-shift-top` (thirteenth run) |
 | four-state simulation | no control output unknown after reset | passes in both divider phases | `make fourstate` |
 | outline | 4:1 | 651 x 162.75 um, proposed for RTL freeze | doc/specification.rst (Die) |
 
