@@ -498,6 +498,18 @@ area of the level (macros and lanes left out).
      - not read
      - top-closure.rst
 
+   * - sixteenth run: make signoff with an empty build folder; lane sign-off beside the top's flow
+     - hse_lane
+     - f2d1257
+     - GDS and sign-off (PASS, 27 checks, record 15 of 15)
+     - +17.5 (sign-off)
+     - 0 (sign-off)
+     - +12.2 (sign-off, FF)
+     - not read
+     - 0 (36 of 84 windows)
+     - 4,891.1 (sign-off)
+     - top-closure.rst
+
 Records:
 
 - lane-synthesis-and-placement.rst: the lane's first synthesis, the choice of synthesis settings and of
@@ -516,9 +528,9 @@ Records:
   round on the ninth run's top, the route fix and the route patch that closed that top, the
   corrected flat timing, why the flow read input paths 9 ps better than sign-off, the tenth run,
   the eleventh, one ``make signoff`` with an empty build folder that carried the sign-off before
-  the flow's hold exception was narrowed, and the fourteenth, the first with the scan chains ending
-  at the west end, and the fifteenth, whose lane passed sign-off and whose top's stage after global
-  routing gained its wire bound.
+  the flow's hold exception was narrowed, the fourteenth, the first with the scan chains ending
+  at the west end, the fifteenth, whose lane passed sign-off and whose top's stage after global
+  routing gained its wire bound, and the sixteenth, which rebuilt both from an empty build folder.
 - flow-resume.rst: source dates given back by content, so that a new checkout with the build folder
   back resumes the flow; the test on a copy of the tenth run's build.
 - drc-draws.rst: further draws of the DRC windows with sign-off's seeds on the eleventh run's

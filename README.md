@@ -15,7 +15,7 @@ hardened partition, `hse_lane`.
 
 The lane, built from an empty build folder by `make signoff` at the present flow, gives SIGNOFF PASS
 (27 checks, the locked limits compared, record 15 of 15): setup +17.5 ps at SS, hold +12.2 ps at FF
-(fifteenth run, runs/top-closure.rst).
+(fifteenth and sixteenth runs, runs/top-closure.rst).
 
 The top's last sign-off from a clean checkout, `make signoff` at 4a35962, failed on the three items
 that stand in `signoff/pending`: setup at SS in func mode, -28.3 ps from
