@@ -27,8 +27,8 @@ at least every 100 um of wire and repairs setup again on its incremental routes.
 
 No top layout of the present flow has been finished. The sixteenth run (`make signoff` from an empty
 build folder at f2d1257) rebuilt the lane and the top to global route with the same figures as the
-fifteenth run, and was in the top's detailed route when this was written, after its first iteration
-(28,334 violations); the threshold and routed ECOs, the top's views and its sign-off are still to come
+fifteenth run, and was in the top's detailed route when this was written, after its second iteration
+(5,574 violations, down from 28,334); the threshold and routed ECOs, the top's views and its sign-off are still to come
 (runs/top-closure.rst). The top's rows in the table below are marked as the thirteenth run's. That top passed
 sign-off with the flow at 555c4f9, but its routed ECO carried it on from an earlier run's layout, and
 a clean checkout does not reproduce it.
